@@ -14,7 +14,7 @@ PYTHON_EXE ?= python3
 
 include $(FLOW_DIR)/rtl_files.mk
 
-export FLOW_DIR FLOW_BUILD TAPS THREADS RTL_FILES ROOT KLAYOUT PYTHON_EXE
+export FLOW_DIR FLOW_BUILD TAPS THREADS RTL_FILES ROOT OPENROAD KLAYOUT PYTHON_EXE
 
 SETTINGS := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/common.tcl
 SDC := $(ROOT)/constraints/aoa_func.sdc /opt/signoff/sdc.tcl
@@ -37,7 +37,7 @@ define run
 	exit $$status
 endef
 
-.PHONY: synth floorplan pdn place check-floorplan scan cts route gds eco clean-flow FORCE
+.PHONY: synth floorplan pdn place check-floorplan scan cts route eco gds clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_BUILD)/synth.v
@@ -47,7 +47,8 @@ place: $(FLOW_BUILD)/place.odb
 check-floorplan: $(FLOW_BUILD)/check_floorplan.ok
 scan: $(FLOW_BUILD)/scan.odb
 cts: $(FLOW_BUILD)/cts.odb
-route: $(FLOW_BUILD)/final.odb
+route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
 # synthesis
@@ -101,8 +102,16 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.hash
 $(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/cts.odb FORCE
 	$(call hash,$< $(FLOW_DIR)/route.tcl $(FLOW_DIR)/reports.tcl $(SETTINGS) $(SDC))
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.hash
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.hash
 	$(call run,route,$(OPENROAD) -exit -no_init $(FLOW_DIR)/route.tcl)
+
+# timing ECO on extracted parasitics, a scripted stage that always writes the
+# final database, repaired or as routed
+$(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/route.odb FORCE
+	$(call hash,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/reports.tcl $(SETTINGS) $(SDC))
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.hash
+	$(call run,eco,$(OPENROAD) -exit -no_init $(FLOW_DIR)/eco.tcl)
 
 # GDS and picture of the routed design
 $(FLOW_BUILD)/gds.hash: $(FLOW_BUILD)/final.odb FORCE
@@ -110,11 +119,6 @@ $(FLOW_BUILD)/gds.hash: $(FLOW_BUILD)/final.odb FORCE
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.hash
 	$(call run,gds,$(OPENROAD) -exit -no_init $(FLOW_DIR)/gds.tcl)
-
-# A timing ECO on the routed database, which it writes back when it changes
-# anything. Run make gds after it.
-eco: $(FLOW_BUILD)/final.odb
-	$(call run,eco,$(OPENROAD) -exit -no_init $(FLOW_DIR)/eco.tcl)
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -1,7 +1,8 @@
-# Timing ECO on the routed aoa_top, written back to the final database when it changes anything
+# Timing ECO on the routed aoa_top: reads the stage route and writes the final database,
+# DEF and netlist, repaired where extracted timing, slew or load misses
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/reports.tcl
-read_stage final
+read_stage route
 set ::clock_tree_built 1
 setup_timing
 set block [ord::get_db_block]
@@ -12,56 +13,77 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# extracted parasitics, the same for both corners
-define_process_corner -ext_model_index 0 X
-proc extract {} {
-  global rcx_rules build
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $build/eco.spef
+# Extraction changes the router's wires in the database, which the router
+# then reads back as hundreds of thousands of violations. So the parasitics
+# come from a session of its own, the same for both corners.
+proc read_parasitics {stage} {
+  global build
+  set ::env(STAGE) $stage
+  set ::env(SPEF) $build/eco.spef
+  exec $::env(OPENROAD) -exit -no_init $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
   foreach scene {slow fast} {
     read_spef -corner $scene $build/eco.spef
   }
 }
 
+# a miss: negative setup or hold slack, or a slew or load over its limit;
+# the repair then works to the margins
 proc misses {} {
-  set worst 0.0
+  set setup 1e9
+  set hold 1e9
   foreach scene {slow fast} {
-    foreach min_max {max min} {
-      set worst [expr {min($worst, [sta::worst_slack -scene $scene -$min_max])}]
-    }
+    set setup [expr {min($setup, [sta::worst_slack -scene $scene -max])}]
+    set hold [expr {min($hold, [sta::worst_slack -scene $scene -min])}]
   }
-  return [expr {$worst < 0.0}]
+  return [expr {$setup < 0.0 || $hold < 0.0 ||
+    [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
 }
 
-extract
+proc write_final {} {
+  global build
+  write_stage final
+  write_def $build/final.def
+  write_verilog $build/final.v
+}
+
+read_parasitics route
 set summary [open $reports/eco_summary.txt w]
+fconfigure $summary -buffering line
 puts $summary "before the ECO"
 write_slack_summary $summary
+puts $summary "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 if {![misses]} {
-  puts $summary "no violation, the database is unchanged"
+  puts $summary "no violation, the routed database is final as it is"
   close $summary
+  write_final
   exit
 }
 
-# cells as they are, to find what the repair changes
+# cells as they are, fill aside, to find what the repair changes
 set before {}
 foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    continue
+  }
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
 set start [clock seconds]
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
 repair_timing -setup -setup_margin $setup_margin -max_iterations $setup_repair_iterations -match_cell_footprint
-repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+repair_timing -hold -hold_margin $route_hold_margin -match_cell_footprint
 detailed_placement
 
-# Every net on a new, resized or moved cell loses its wires, so the router
-# takes it up again.
+# changed cells and the nets on them
 set changed 0
-set rerouted {}
+set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    continue
+  }
   if {[dict exists $before $name] &&
       [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
     continue
@@ -70,7 +92,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set rerouted [$net getName] $net
+      dict set touched [$net getName] 1
     }
   }
 }
@@ -79,23 +101,58 @@ foreach name [dict keys $before] {
     incr changed
   }
 }
-puts $summary "cells added, removed, resized or moved: $changed, nets rerouted: [dict size $rerouted]"
+puts $summary "cells added, removed, resized or moved: $changed, nets on them: [dict size $touched]"
 if {!$changed} {
-  puts $summary "repair changed nothing, the database is unchanged"
+  puts $summary "repair changed nothing, the routed database is final as it is"
   close $summary
+  write_final
   exit
 }
-dict for {name net} $rerouted {
-  if {[$net getWire] ne "NULL"} {
+
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# Every signal wire but the clock tree's goes and the router starts again
+# from the guides. Routing only the changed nets left thousands of
+# violations around untouched ones here and then stopped on a pin without
+# an access point (DRT-1231). The clock nets, found from the clock ports
+# through buffers and clock gates, keep their wires and so their latencies.
+set clock_nets {}
+set pending [lmap name {clk_dsp clk_cfg} {[$block findBTerm $name] getNet}]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {[dict exists $clock_nets [$net getName]]} {
+    continue
+  }
+  dict set clock_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || $master eq "sg13g2_slgcp_1"} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+}
+puts $summary "clock nets kept: [dict size $clock_nets]"
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $clock_nets [$net getName]] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 lassign $antenna_diode diode_master
-repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+set route_args [list -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1]
 filler_placement $fill_cells
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+detailed_route {*}$route_args
+if {[check_antennas]} {
+  remove_fillers
+  repair_antennas $diode_master -iterations 1
+  filler_placement $fill_cells
+  detailed_route {*}$route_args
+}
 global_connect
 check_placement -verbose -report_file_name $reports/eco_check_placement.rpt
 set violations [regexp -all -line {^\s*violation type:} [read [set channel [open $reports/eco_drc.rpt]]][close $channel]]
@@ -107,11 +164,10 @@ if {$violations} {
   error "$violations routing violations after the ECO, see $reports/eco_drc.rpt"
 }
 
-write_stage final
-write_def $build/final.def
-write_verilog $build/final.v
-extract
+write_final
+read_parasitics final
 puts $summary "after the ECO"
 write_slack_summary $summary
+puts $summary "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 close $summary
 puts [read [set channel [open $reports/eco_summary.txt]]][close $channel]

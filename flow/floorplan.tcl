@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
 }
 if {$tie_low_net eq ""} {
   set tie_inst [odb::dbInst_create $block [$db findMaster [lindex $tie_low 0]] scan_tie_low]
-  set tie_low_net [odb::dbNet_create $block scan_tie_low]
+  set tie_low_net [odb::dbNet_create $block scan_tie_low_net]
   [$tie_inst findITerm [lindex $tie_low 1]] connect $tie_low_net
 }
 foreach inst [$block getInsts] {
@@ -198,6 +198,10 @@ foreach inst [$block getInsts] {
   create_blockage -region [clip_to_core {*}$edge] -max_density $pin_edge_density
 }
 
+# No row runs under a macro or its halo, so neither cells nor the grid's
+# Metal1 rails reach the macro's own Metal1.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
 # The channel between the two macros of a strip takes no cells, so the
 # placer does not crowd its mouth.
 dict for {row insts} $strips {
@@ -309,28 +313,108 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# bus stage flops
-# Each stage flop goes on the row of the bus pin that it serves, from the
-# region's outer edge inwards, so the bits keep their order across the
-# corridor. The clock gate sits in the middle row. The global placer mishandles
-# a fence among macros, so these cells are placed here and fixed.
-proc port_of {inst} {
+# port buffers
+# Every port that switches meets a buffer, so its load and drive don't
+# depend on the logic behind it. The clock ports get theirs from the clock
+# tree, and the scan ports from scan stitching, so their nets are left alone
+# here. A bus port's buffer joins the region of the stage flop that it serves.
+set held {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_* [$bterm getName]]} {
+    lappend held [$bterm getNet]
+  }
+}
+foreach net $held {
+  $net setDoNotTouch 1
+}
+set before [llength [$block getInsts]]
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach net $held {
+  $net setDoNotTouch 0
+}
+puts "port buffers: [expr {[llength [$block getInsts]] - $before}]"
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [string match scan_* [$bterm getName]] ||
+      [$bterm getName] in {clk_dsp clk_cfg}} {
+    continue
+  }
+  set masters [lmap iterm [[$bterm getNet] getITerms] {[[$iterm getInst] getMaster] getName}]
+  # an input that the logic doesn't read
+  if {![llength $masters]} {
+    continue
+  }
+  if {$masters ne [list $port_buffer]} {
+    error "port [$bterm getName] meets $masters, not one $port_buffer"
+  }
+}
+
+# The buffer of a bus port goes into the group of the stage cell on its
+# other side, and so does a buffer that synthesis put between them.
+proc stage_group_of {inst from_net depth} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {D Q}} {
+    if {$net eq "NULL" || $net eq $from_net || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst} {
+        continue
+      }
+      if {[$cell getGroup] ne "NULL"} {
+        return [$cell getGroup]
+      }
+      if {$depth < 2 && [string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+        set group [stage_group_of $cell $net [expr {$depth + 1}]]
+        if {$group ne ""} {
+          $group addInst $cell
+          return $group
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set bus_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match bus_* [$bterm getName]]} {
+    continue
+  }
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  set group [stage_group_of $buffer [$bterm getNet] 0]
+  if {$group eq ""} {
+    error "port [$bterm getName]: no stage cell behind its buffer"
+  }
+  $group addInst $buffer
+  incr bus_buffers
+}
+puts "bus port buffers in the stage regions: $bus_buffers"
+
+# bus stage flops
+# Each stage cell goes on the row of the bus pin that it serves, from the
+# region's outer edge inwards, the port's buffer first, so the bits keep their
+# order across the corridor. The clock gate sits in the middle row. The global
+# placer mishandles a fence among macros, so these cells are placed here and fixed.
+# the port that a cell serves, through at most two buffers
+proc port_of {inst {depth 0}} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {D Q A X}} {
       continue
     }
     if {[llength [$net getBTerms]]} {
       return [lindex [$net getBTerms] 0]
     }
-    # an output port behind the buffer that synthesis put on a port name
+    if {$depth >= 2} {
+      continue
+    }
     foreach other [$net getITerms] {
       set buffer [$other getInst]
       if {$buffer ne $inst && [string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-        foreach output [$buffer getITerms] {
-          if {[$output isOutputSignal] && [llength [[$output getNet] getBTerms]]} {
-            return [lindex [[$output getNet] getBTerms] 0]
-          }
+        set port [port_of $buffer [expr {$depth + 1}]]
+        if {$port ne ""} {
+          return $port
         }
       }
     }
@@ -345,13 +429,29 @@ proc place_stage {group} {
   set west [expr {[um [$box xMax]] < ($core_left + $core_right) / 2}]
   set bottom_row [expr {int(ceil(([um [$box yMin]] - $core_bottom) / $row_height))}]
   set top_row [expr {int(floor(([um [$box yMax]] - $core_bottom) / $row_height)) - 1}]
-  set rows [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}}}} [$block getRows]]
-  set slot 0.0
-  foreach inst [$group getInsts] {
-    set slot [expr {max($slot, ([[$inst getMaster] getWidth] / [ord::microns_to_dbu $site_width] + 2) * $site_width)}]
+  # Rows are cut at the macros, so a row is found by its height.
+  set orients {}
+  foreach row_box [$block getRows] {
+    dict set orients [lindex [$row_box getOrigin] 1] [$row_box getOrient]
   }
-  set used {}
+  # port buffers first, so they sit at the region's outer edge
+  set first {}
+  set rest {}
   foreach inst [$group getInsts] {
+    set on_port 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+        set on_port 1
+      }
+    }
+    if {$on_port} {
+      lappend first $inst
+    } else {
+      lappend rest $inst
+    }
+  }
+  set filled {}
+  foreach inst [concat $first $rest] {
     set bterm [port_of $inst]
     if {$bterm eq ""} {
       set row [expr {($bottom_row + $top_row) / 2}]
@@ -359,22 +459,27 @@ proc place_stage {group} {
       set pin_y [um [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] yMin]]
       set row [expr {min(max(int(($pin_y - $core_bottom) / $row_height), $bottom_row), $top_row)}]
     }
-    set column 0
-    while {[dict exists $used $row,$column]} {
-      incr column
+    # each cell takes its width and two free sites
+    set width [expr {([[$inst getMaster] getWidth] / [ord::microns_to_dbu $site_width] + 2) * $site_width}]
+    set offset [expr {[dict exists $filled $row] ? [dict get $filled $row] : 0.0}]
+    if {$offset + $width > [um [$box xMax]] - [um [$box xMin]]} {
+      error "stage [[$group getRegion] getName]: row $row is full at [$inst getName]"
     }
-    dict set used $row,$column 1
+    dict set filled $row [expr {$offset + $width}]
     if {$west} {
-      set x [expr {[um [$box xMin]] + $column * $slot}]
+      set x [expr {[um [$box xMin]] + $offset}]
     } else {
-      set x [expr {[um [$box xMax]] - ($column + 1) * $slot}]
+      set x [expr {[um [$box xMax]] - $offset - $width + 2 * $site_width}]
     }
-    set row_box [lindex $rows $row]
-    $inst setOrient [$row_box getOrient]
-    $inst setLocation [ord::microns_to_dbu $x] [lindex [$row_box getOrigin] 1]
+    set y [ord::microns_to_dbu [expr {$core_bottom + $row * $row_height}]]
+    if {![dict exists $orients $y]} {
+      error "stage [[$group getRegion] getName]: no row at [um $y]"
+    }
+    $inst setOrient [dict get $orients $y]
+    $inst setLocation [ord::microns_to_dbu $x] $y
     $inst setPlacementStatus FIRM
   }
-  puts "stage [[$group getRegion] getName]: [dict size $used] cells placed"
+  puts "stage [[$group getRegion] getName]: [llength [concat $first $rest]] cells placed in [dict size $filled] rows"
 }
 
 foreach group $stage_groups {
@@ -420,7 +525,8 @@ proc split_ties {cell port fanout macro_fanout} {
       for {set first 0} {$first < [llength $sorted]} {incr first $size} {
         set name ${cell}_[incr count]
         set tie [odb::dbInst_create $block $master $name]
-        set tie_net [odb::dbNet_create $block $name]
+        # A net named as its cell makes the written netlist unreadable.
+        set tie_net [odb::dbNet_create $block ${name}_net]
         [$tie findITerm $port] connect $tie_net
         foreach load [lrange $sorted $first [expr {$first + $size - 1}]] {
           set iterm [lindex $load 1]

@@ -1,4 +1,4 @@
-# Routing of aoa_top: global route, repair, antennas, fill, detailed route and the final database
+# Routing of aoa_top: global route, repair, antennas, fill and detailed route, written as the stage route
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/reports.tcl
 read_stage cts
@@ -10,14 +10,17 @@ file mkdir $reports
 set summary [open $reports/route_summary.txt w]
 fconfigure $summary -buffering line
 
+# a miss: setup or hold within its margin, or a slew or load over its limit
 proc misses {} {
-  set worst 0.0
+  global setup_margin route_hold_margin
+  set setup 1e9
+  set hold 1e9
   foreach scene {slow fast} {
-    foreach min_max {max min} {
-      set worst [expr {min($worst, [sta::worst_slack -scene $scene -$min_max])}]
-    }
+    set setup [expr {min($setup, [sta::worst_slack -scene $scene -max])}]
+    set hold [expr {min($hold, [sta::worst_slack -scene $scene -min])}]
   }
-  return [expr {$worst < 0.0}]
+  return [expr {$setup < $setup_margin || $hold < $route_hold_margin ||
+    [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
 }
 
 # Overflow markers of the congestion report, counted in tiles of 100 um, so
@@ -101,12 +104,13 @@ estimate_parasitics -global_routing
 puts $summary "after global route"
 write_slack_summary $summary
 
-# repair at global route, only where timing misses
+# repair at global route, only where timing, slew or load misses
 if {[misses]} {
   set start [clock seconds]
   repair_design -match_cell_footprint
   repair_timing -setup -setup_margin $setup_margin -max_iterations $setup_repair_iterations -match_cell_footprint
-  repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+  repair_timing -hold -hold_margin $route_hold_margin -match_cell_footprint
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
   # Global routing takes under a minute here, so it runs again in full
   # rather than incrementally, which left overflow after the hold buffers.
   detailed_placement
@@ -179,26 +183,25 @@ foreach inst [$block getInsts] {
 }
 puts $summary "antenna diodes: $diodes"
 
-# The database and DEF are written before extraction, which drops the router's patches.
+# The database is written before extraction, which drops the router's patches.
 if {$violations} {
   close $summary
   write_db $build/route_failed.odb
   error "$violations routing violations remain, see $reports/route_drc.rpt"
 }
-write_stage final
-write_def $build/final.def
-write_verilog $build/final.v
-report_wire_length -summary > $reports/wire_length.rpt
+write_stage route
+report_wire_length -summary
 
 # timing on extracted parasitics, the same for both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/final.spef
+write_spef $build/route.spef
 foreach scene {slow fast} {
-  read_spef -corner $scene $build/final.spef
+  read_spef -corner $scene $build/route.spef
 }
 puts $summary "after detailed route, extracted"
 write_slack_summary $summary
+puts $summary "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count], fanout violations [sta::max_fanout_violation_count] (antenna diodes count as loads)"
 write_clock_summary $summary
 close $summary
 

@@ -112,6 +112,8 @@ set fit_estimate {u_fit_loop.est_loop*}
 set scan_chains {clk_dsp 7 clk_cfg 1}
 set scan_column_width 26.0
 set scan_port_buffer sg13g2_buf_2
+# the buffer at every other port that switches
+set port_buffer sg13g2_buf_2
 set sync_first_stages {*.sync_first* *.reset_first_reg}
 
 # clock tree
@@ -127,8 +129,17 @@ set clock_delay_cell sg13g2_buf_2
 set clock_delay_step 0.15
 set sram_clock_lead 1.0
 set sram_clock_lead_tolerance 0.15
-set setup_margin 0.0
+# Setup is repaired with a margin, because detailed routing, the ECO's new
+# wires and sign-off's own extraction moved single paths by 0.05 to 0.3 ns
+# (runs r08-a and r08-b). Hold gets more margin after routing, where the
+# extracted SRAM inputs came out 0.05 ns worse than the global route's estimate.
+set setup_margin 0.15
 set hold_margin 0.05
+set route_hold_margin 0.08
+# Slew and load are repaired with a margin at global route, because the
+# extracted wires after detailed routing load the SRAM inputs more.
+set slew_margin 30
+set cap_margin 20
 # Setup repair stops after this many moves, because paths that miss by more
 # than a few hundred picoseconds need the RTL changed, not buffers.
 set setup_repair_iterations 1000

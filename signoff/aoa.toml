@@ -3,10 +3,14 @@ include = "signoff/aoa.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's build folder; -D flow=build/NAME judges another run
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
