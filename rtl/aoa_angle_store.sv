@@ -139,7 +139,8 @@ module aoa_angle_store (
 
   // macros and pin registers
   logic [31:0] read_data [2];
-  logic [31:0] pin_data [2];
+  // Packed: each word has its own gated clock (see est_loop in aoa_fit_loop).
+  logic [1:0][31:0] pin_data;
   logic [1:0]  read_done;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -66,8 +66,11 @@ module aoa_cordic #(
   endfunction
 
   logic                valid [STAGES];
-  logic [TAG_BITS-1:0] tag [STAGES];
-  vector_t             vector [STAGES-1];
+  // tag and vector are packed: each stage has its own gated clock, so as
+  // unpacked arrays a reader would take them for memories with several
+  // write clocks.
+  logic [STAGES-1:0][TAG_BITS-1:0] tag;
+  vector_t [STAGES-2:0]  vector;
 
   // pipeline valid
   always_ff @(posedge clk or negedge rst_n) begin

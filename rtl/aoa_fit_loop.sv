@@ -162,7 +162,9 @@ module aoa_fit_loop (
   // Copy 0 to 2 feed one update each and copy 3 the midpoint compares. The
   // gates are separate cells, which also keeps synthesis from merging the
   // copies.
-  logic [17:0] est_loop [4];
+  // Packed: each copy has its own gated clock, so as an unpacked array a
+  // reader would take the copies for one memory with several write clocks.
+  logic [3:0][17:0] est_loop;
   logic [17:0] update [3];
   logic        below;
   logic        above;
