@@ -34,6 +34,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after placement"
 
+# structure
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[3]", "cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "no register uses these write-data bits: STEP takes bits 2:0, 11:8 and 31:16, CONTROL bits 1:0 (the register map in the interface document)"
+
 # asynchronous inputs and crossings
 [[crossing]]
 scheme = "reset"
@@ -46,9 +52,12 @@ scheme = "synchroniser"
 from = ["u_cfg_regs.commit_req*", "u_cfg_regs.snapshot_req*", "u_band_table.commit_ack*", "u_perf_counters.snapshot_ack*", "u_band_table.table_valid*", "u_stave_in.stave_error*", "u_filter_bank.clear_done*"]
 reason = "four-phase request and acknowledge, and status levels, each through a two-flop synchronizer"
 
+# The staging table is one gated register per step (u_cfg_regs.g_step[*].value).
+# FIT_STALLS is constant 0 (see the coverage exclusion), so synthesis keeps
+# no snapshot register of it and that crossing does not exist.
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_regs.staging*", "u_perf_counters.snapshot_band_steps*", "u_perf_counters.snapshot_fit_stalls*"]
+from = ["u_cfg_regs.g_step*", "u_perf_counters.snapshot_band_steps*"]
 reason = "held data, captured under the synchronized request or acknowledge"
 
 # coverage
