@@ -52,6 +52,7 @@ signoff: gds
 	$(MAKE) check-scan SCAN_NETLIST=build/flow/final.odb SCAN_CHAINS=build/flow/scan_chains.tsv || status=1; \
 	$(MAKE) check-reset-x NETLIST=build/signoff/aoa/layout/final.v || status=1; \
 	$(MAKE) check-topmetal2 LAYOUTS=build/flow/final.gds || status=1; \
+	$(MAKE) measure-layout MEASURE_ODB=build/flow/final.odb || status=1; \
 	exit $$status
 
 include scripts/checks.mk

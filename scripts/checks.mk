@@ -5,7 +5,7 @@ LAYOUTS ?= build/flow/final.gds
 TAPS_RUNS ?= workload top_rate echo_free reset_dsp
 
 .PHONY: checks check-reset-x check-reset-x-rtl check-reset-x-netlist check-taps check-taps16 check-taps24 \
-        check-topmetal2 check-faults
+        check-topmetal2 check-faults measure-layout
 
 checks: check-reset-x check-taps check-topmetal2 check-faults
 
@@ -33,6 +33,13 @@ check-taps24:
 check-topmetal2:
 	$(CHECKS_PYTHON) scripts/check_no_topmetal2.py $(LAYOUTS)
 
+# utilization, insertion delay, skew and SRAM clock lead of the final layout
+MEASURE_ODB ?= build/flow/final.odb
+MEASURE_DIR ?= build/checks/layout
+measure-layout:
+	FLOW_DIR=$(CURDIR)/flow FLOW_BUILD=$(CURDIR)/build/flow ROOT=$(CURDIR) LAYOUT_ODB=$(MEASURE_ODB) \
+	  MEASURE_DIR=$(MEASURE_DIR) openroad -exit -no_init scripts/measure_layout.tcl
+
 # each check must reject its deliberate fault, with its own message and not by a crash
 build/checks/faults/topmetal2_box.gds:
 	mkdir -p $(@D)
@@ -49,6 +56,9 @@ check-faults: build/checks/faults/topmetal2_box.gds
 	$(CHECKS_PYTHON) scripts/check_no_topmetal2.py tests/faults/topmetal2_stripe.def $< | tee build/checks/faults/topmetal2.log
 	grep -q 'FAIL, tests/faults/topmetal2_stripe.def draws on TopMetal2' build/checks/faults/topmetal2.log
 	grep -q 'FAIL, $< draws on TopMetal2' build/checks/faults/topmetal2.log
+	$(MAKE) measure-layout MEASURE_ODB=build/flow/place.odb MEASURE_DIR=build/checks/faults/measure > build/checks/faults/measure.log 2>&1 || true
+	grep -q 'FAIL: .* clock pins hang on a clock port without a tree' build/checks/faults/measure.log
+	grep -q 'measure_layout: FAIL' build/checks/faults/measure.log
 
 # scan shift through every chain, on the netlist with the clock tree
 # SCAN_NETLIST may also be an OpenROAD database, whose netlist is written first.
