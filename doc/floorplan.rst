@@ -61,7 +61,9 @@ and north in MX. The angle-store macros end 40 um west of the stage-2 region
 of the bus. No macro is rotated, because the supply pins run north-south on
 Metal4 and the Metal5 straps must cross them.
 
-Each macro has a hard halo of 10 um. Beyond the halo at the pin edge, a band
+Each macro has a hard halo of 10 um, and the cell rows are cut at the halo,
+so no cell and no Metal1 rail of the grid reaches a macro's own Metal1.
+Beyond the halo at the pin edge, a band
 of 25 um at a placement density of at most 50% keeps room for the hold delay
 cells of the SRAM inputs, which the clock tree stage adds. The 40 um channel
 between the two macros of a strip is blocked for cells, so the placer does
@@ -77,8 +79,10 @@ stands in a region of 150 x 300 um at the west end, and stage 2
 (``bus_out_valid``, ``bus_out_data`` and its clock gate) in one at the east
 end. The regions are exclusive placement regions whose groups are found by
 instance name. Each stage flop is placed on the row of the bus pin that it
-serves, from the outer edge inwards, so the bits keep their order across the
-corridor and the flop-to-flop hop of about 1.8 mm is a straight wire.
+serves, from the outer edge inwards and behind its port buffer (and, on the
+bus out side, the buffer that synthesis puts on each output name), so the
+bits keep their order across the corridor and the flop-to-flop hop of about
+1.8 mm is a straight wire.
 Between the regions, a blockage of 50% keeps part of Metal3 and Metal5 free
 for the 257 wires and their repeaters.
 
@@ -128,7 +132,13 @@ Until the scan chains are stitched, every scan enable is connected to
 flop has a reset pin in this library, so flops without reset and the tied
 SRAM inputs load the tie cells heavily. Every eight loads of one tie net,
 taken in the order of their names, share a tie cell, which the placer puts
-beside them.
+beside them. Each tie net is named after its cell with ``_net`` added, since a
+net and an instance of one name make the written netlist unreadable.
+
+Every port that switches meets one ``sg13g2_buf_2``, so its load and drive do
+not depend on the logic behind it. The clock ports get their buffers from
+the clock tree, and the scan ports from scan stitching. An input that the
+logic does not read (for instance the unused bits of ``cfg_wdata``) gets none.
 
 Checks
 ------

@@ -41,8 +41,9 @@ proc read_constraints {file} {
 }
 
 proc setup_timing {} {
-  global platform_dir dont_use root
+  global platform_dir dont_use root clock_wire_layers
   source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layers $clock_wire_layers
   set_dont_use $dont_use
   read_constraints $root/constraints/aoa_func.sdc
   # The flow leaves scan_en and test_mode free, so that design repair buffers

@@ -61,11 +61,15 @@ if {![misses]} {
 
 # cells as they are, fill aside, to find what the repair changes
 set before {}
+set before_nets {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
     continue
   }
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set before_nets [$inst getName] [lmap iterm [$inst getITerms] {
+    expr {[$iterm getNet] eq "NULL" ? [continue] : [[$iterm getNet] getName]}
+  }]
 }
 
 set start [clock seconds]
@@ -74,7 +78,22 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
 repair_timing -setup -setup_margin $setup_margin -max_iterations $setup_repair_iterations -match_cell_footprint
 repair_timing -hold -hold_margin $route_hold_margin -match_cell_footprint
+
+# Only new and resized cells move in legalization: the others are locked
+# around it, so their wires stay.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # changed cells and the nets on them
 set changed 0
@@ -96,9 +115,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A removed cell's nets may now join others, so they go too.
 foreach name [dict keys $before] {
   if {[$block findInst $name] eq "NULL"} {
     incr changed
+    foreach net_name [dict get $before_nets $name] {
+      dict set touched $net_name 1
+    }
   }
 }
 puts $summary "cells added, removed, resized or moved: $changed, nets on them: [dict size $touched]"
@@ -111,34 +134,13 @@ if {!$changed} {
 
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# Every signal wire but the clock tree's goes and the router starts again
-# from the guides. Routing only the changed nets left thousands of
-# violations around untouched ones here and then stopped on a pin without
-# an access point (DRT-1231). The clock nets, found from the clock ports
-# through buffers and clock gates, keep their wires and so their latencies.
-set clock_nets {}
-set pending [lmap name {clk_dsp clk_cfg} {[$block findBTerm $name] getNet}]
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  if {[dict exists $clock_nets [$net getName]]} {
-    continue
-  }
-  dict set clock_nets [$net getName] 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || $master eq "sg13g2_slgcp_1"} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-  }
-}
-puts $summary "clock nets kept: [dict size $clock_nets]"
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $clock_nets [$net getName]] && [$net getWire] ne "NULL"} {
+# The wires of every net on a changed cell go, and the router takes those
+# nets up again from their guides; every other wire stays. An earlier form
+# of this stage removed every signal wire but the clock tree's: the new
+# routing cost the fit loop 0.3 to 0.55 ns of setup (runs r08-b and r08-c).
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }

@@ -198,6 +198,25 @@ foreach inst [$block getInsts] {
   create_blockage -region [clip_to_core {*}$edge] -max_density $pin_edge_density
 }
 
+# Nothing stands behind a state macro, between its back edge and the core's
+# edge: a cell there reaches the macro's pins only round the macro, as the
+# drivers of u_state1's data inputs did in runs r08-b and r08-c.
+foreach {pattern master row orient} $macros {
+  if {$row ni {above below}} {
+    continue
+  }
+  set box [[find_macro $pattern $master] getBBox]
+  set x1 [expr {[um [$box xMin]] - $macro_halo}]
+  set x2 [expr {[um [$box xMax]] + $macro_halo}]
+  if {$row eq "above"} {
+    set area [clip_to_core $x1 [um [$box yMax]] $x2 $core_top]
+  } else {
+    set area [clip_to_core $x1 $core_bottom $x2 [um [$box yMin]]]
+  }
+  create_blockage -region $area
+  puts [format "behind %s: blockage (%.2f, %.2f) to (%.2f, %.2f)" $pattern {*}$area]
+}
+
 # No row runs under a macro or its halo, so neither cells nor the grid's
 # Metal1 rails reach the macro's own Metal1.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

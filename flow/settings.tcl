@@ -117,6 +117,12 @@ set port_buffer sg13g2_buf_2
 set sync_first_stages {*.sync_first* *.reset_first_reg}
 
 # clock tree
+# Clock wires are estimated as the average of Metal3 and Metal4, where the
+# router puts the tree. With the platform's clock RC the tree stage read
+# clk_dsp's insertion delay 0.23 ns and the SRAM pins' up to 0.5 ns longer
+# than the routed and extracted tree (run r08-c), so the SRAM clock lead
+# grew from 1.0 to 1.2 ns after routing.
+set clock_wire_layers {Metal3 Metal4}
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
