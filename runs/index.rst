@@ -11,7 +11,8 @@ the figure was not reached. Runs up to p08-c use 6 threads, p08-d and later
 p08-e that of commit 08db497, which only gives ``angle_last`` a reset. That
 one flop moved the worst slack by 0.18 ns and the fit loop's by 0.69 ns, so
 placed figures of this design carry a few tenths of a nanosecond of placement
-noise.
+noise. From r08-b on, the cell count and area leave out fill cells and
+include clock tree, repair buffers and antenna diodes.
 
 =========  =====  ==========  ===========  =========  =========  ========  =========  ========  ==========  ======================================
 Run        TAPS   Stage       WNS (ns)     TNS (ns)   Hold (ns)  Overflow  DRC        Cells     Area (um2)  Record
@@ -26,6 +27,7 @@ p08-c      8      placement   +0.02        0          -0.248     \-        \-   
 p08-d      8      placement   +0.08        0          -0.147     \-        \-         41,280    762,090     `synthesis-order`_
 p08-e      8      placement   -0.10        -0.56      -0.180     \-        \-         41,471    763,293     \-
 r08-a      8      route       +0.26        0          -0.049     0         0          43,397    \-          `route-first`_
+r08-b      8      ECO         -0.106       -0.12      +0.046     0         0          44,058    845,478     `signoff-first`_
 =========  =====  ==========  ===========  =========  =========  ========  =========  ========  ==========  ======================================
 
 .. _place-corridor: place-corridor.rst
@@ -33,3 +35,4 @@ r08-a      8      route       +0.26        0          -0.049     0         0    
 .. _multiplier-depth: multiplier-depth.rst
 .. _synthesis-order: synthesis-order.rst
 .. _route-first: route-first.rst
+.. _signoff-first: signoff-first.rst
