@@ -129,3 +129,53 @@ proc unreached_supply_pins {} {
   }
   return $missing
 }
+
+# Setup repair can string dozens of buffers of drive 1 in series on one
+# path and then fail on it (run r08-d: 32 on a filter bank adder, -0.40 ns).
+# Each group of at least min_length rebuffer cells joined output to input
+# is removed, and the names are returned. remove_buffers with an empty list
+# would strip every buffer, the clock tree too, so it is called only with names.
+proc remove_rebuffer_chains {min_length} {
+  set block [ord::get_db_block]
+  set parent {}
+  proc ::chain_root {name} {
+    upvar 1 parent parent
+    while {[dict get $parent $name] ne $name} {
+      set name [dict get $parent $name]
+    }
+    return $name
+  }
+  foreach inst [$block getInsts] {
+    if {[string match rebuffer* [$inst getName]]} {
+      dict set parent [$inst getName] [$inst getName]
+    }
+  }
+  dict for {name -} $parent {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach other [[$iterm getNet] getITerms] {
+        set driver [[$other getInst] getName]
+        if {[$other isOutputSignal] && [dict exists $parent $driver]} {
+          dict set parent [chain_root $name] [chain_root $driver]
+        }
+      }
+    }
+  }
+  set groups {}
+  dict for {name -} $parent {
+    dict lappend groups [chain_root $name] $name
+  }
+  set names {}
+  dict for {root members} $groups {
+    if {[llength $members] >= $min_length} {
+      lappend names {*}$members
+    }
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  return $names
+}

@@ -286,6 +286,13 @@ write_slack_summary $summary
 set start [clock seconds]
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin $setup_margin -max_iterations $setup_repair_iterations -match_cell_footprint -verbose
+set removed [remove_rebuffer_chains $rebuffer_chain_length]
+puts "rebuffer chains removed: [llength $removed] cells"
+if {[llength $removed]} {
+  # a second round that sizes and swaps but adds no buffer
+  repair_timing -setup -setup_margin $setup_margin -max_iterations $setup_repair_iterations -match_cell_footprint \
+    -skip_buffering -verbose
+}
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
 puts "repair_timing: [expr {[clock seconds] - $start}] s"
 detailed_placement

@@ -149,6 +149,8 @@ set cap_margin 20
 # Setup repair stops after this many moves, because paths that miss by more
 # than a few hundred picoseconds need the RTL changed, not buffers.
 set setup_repair_iterations 1000
+# rebuffer cells in series from this many on are removed after setup repair
+set rebuffer_chain_length 4
 
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

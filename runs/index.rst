@@ -28,6 +28,8 @@ p08-d      8      placement   +0.08        0          -0.147     \-        \-   
 p08-e      8      placement   -0.10        -0.56      -0.180     \-        \-         41,471    763,293     \-
 r08-a      8      route       +0.26        0          -0.049     0         0          43,397    \-          `route-first`_
 r08-b      8      ECO         -0.106       -0.12      +0.046     0         0          44,058    845,478     `signoff-first`_
+r08-c      8      route       -0.065       -0.07      +0.001     0         0          \-        \-          `eco-reroute`_
+r08-c/e    8      ECO         -0.007       -0.01      +0.054     0         0          \-        \-          `eco-reroute`_
 =========  =====  ==========  ===========  =========  =========  ========  =========  ========  ==========  ======================================
 
 .. _place-corridor: place-corridor.rst
@@ -36,3 +38,4 @@ r08-b      8      ECO         -0.106       -0.12      +0.046     0         0    
 .. _synthesis-order: synthesis-order.rst
 .. _route-first: route-first.rst
 .. _signoff-first: signoff-first.rst
+.. _eco-reroute: eco-reroute.rst
