@@ -53,6 +53,12 @@ proc setup_timing {} {
   # of the 40 ns after the port.
   unset_case_analysis [get_ports {scan_en test_mode}]
   set_max_delay 24.0 -from [get_ports {scan_en test_mode}]
+  # Scan data pins take setup only in shift mode, 40 ns a cycle, while the
+  # functional mode of sign-off holds scan_en at 0. Timed at the functional
+  # period here, they took most of the repair at global route (run r08-d:
+  # TNS -115 ns, worst on a scan input). They keep their hold check, so hold
+  # repair still covers the shift paths.
+  set_false_path -setup -to [get_pins -quiet */SCD]
 }
 
 proc write_stage {name} {
@@ -132,6 +138,8 @@ proc unreached_supply_pins {} {
 
 # Setup repair can string dozens of buffers of drive 1 in series on one
 # path and then fail on it (run r08-d: 32 on a filter bank adder, -0.40 ns).
+# Only the tree stage calls this: after global routing, remove_buffers
+# crashed in the global router's net removal (r08-d, signal 11).
 # Each group of at least min_length rebuffer cells joined output to input
 # is removed, and the names are returned. remove_buffers with an empty list
 # would strip every buffer, the clock tree too, so it is called only with names.

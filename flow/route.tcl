@@ -109,10 +109,6 @@ if {[misses]} {
   set start [clock seconds]
   repair_design -match_cell_footprint
   repair_timing -setup -setup_margin $setup_margin -max_iterations $setup_repair_iterations -match_cell_footprint
-  set removed [remove_rebuffer_chains $rebuffer_chain_length]
-  if {[llength $removed]} {
-    repair_timing -setup -setup_margin $setup_margin -max_iterations $setup_repair_iterations -match_cell_footprint -skip_buffering
-  }
   repair_timing -hold -hold_margin $route_hold_margin -match_cell_footprint
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
   # Global routing takes under a minute here, so it runs again in full
