@@ -15,14 +15,17 @@ foreach {layer adjustment} $layer_adjustments {
 
 # Extraction changes the router's wires in the database, which the router
 # then reads back as hundreds of thousands of violations. So the parasitics
-# come from a session of its own, the same for both corners.
+# come from a session of its own on the written stage, scaled for each
+# corner as sign-off scales them.
 proc read_parasitics {stage} {
   global build
   set ::env(STAGE) $stage
-  set ::env(SPEF) $build/eco.spef
+  foreach scene {slow fast} {
+    set ::env(SPEF_$scene) $build/eco_$scene.spef
+  }
   exec $::env(OPENROAD) -exit -no_init $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
   foreach scene {slow fast} {
-    read_spef -corner $scene $build/eco.spef
+    read_spef -corner $scene $build/eco_$scene.spef
   }
 }
 
@@ -46,129 +49,136 @@ proc write_final {} {
   write_verilog $build/final.v
 }
 
-read_parasitics route
 set summary [open $reports/eco_summary.txt w]
 fconfigure $summary -buffering line
-puts $summary "before the ECO"
-write_slack_summary $summary
-puts $summary "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
-if {![misses]} {
-  puts $summary "no violation, the routed database is final as it is"
-  close $summary
-  write_final
-  exit
-}
 
-# cells as they are, fill aside, to find what the repair changes
-set before {}
-set before_nets {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-    continue
+# Up to eco_rounds rounds, each on parasitics extracted from the database
+# that the last one left: repair, legalization of the changed cells and
+# routing of the nets on them.
+set eco_rounds 2
+set stage route
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  read_parasitics $stage
+  puts $summary "before round $round"
+  write_slack_summary $summary
+  puts $summary "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+  if {![misses]} {
+    puts $summary "no violation"
+    break
   }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  dict set before_nets [$inst getName] [lmap iterm [$inst getITerms] {
-    expr {[$iterm getNet] eq "NULL" ? [continue] : [[$iterm getNet] getName]}
-  }]
-}
 
-set start [clock seconds]
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
-repair_timing -setup -setup_margin $setup_margin -max_iterations $setup_repair_iterations -match_cell_footprint
-repair_timing -hold -hold_margin $route_hold_margin -match_cell_footprint
-
-# Only new and resized cells move in legalization: the others are locked
-# around it, so their wires stay.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# changed cells and the nets on them
-set changed 0
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
+  # cells as they are, fill aside, to find what the repair changes
+  set before {}
+  set before_nets {}
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      continue
     }
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set before_nets [$inst getName] [lmap iterm [$inst getITerms] {
+      expr {[$iterm getNet] eq "NULL" ? [continue] : [[$iterm getNet] getName]}
+    }]
   }
-}
-# A removed cell's nets may now join others, so they go too.
-foreach name [dict keys $before] {
-  if {[$block findInst $name] eq "NULL"} {
-    incr changed
-    foreach net_name [dict get $before_nets $name] {
-      dict set touched $net_name 1
-    }
-  }
-}
-puts $summary "cells added, removed, resized or moved: $changed, nets on them: [dict size $touched]"
-if {!$changed} {
-  puts $summary "repair changed nothing, the routed database is final as it is"
-  close $summary
-  write_final
-  exit
-}
 
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-# The wires of every net on a changed cell go, and the router takes those
-# nets up again from their guides; every other wire stays. An earlier form
-# of this stage removed every signal wire but the clock tree's: the new
-# routing cost the fit loop 0.3 to 0.55 ns of setup (runs r08-b and r08-c).
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-lassign $antenna_diode diode_master
-set route_args [list -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1]
-filler_placement $fill_cells
-detailed_route {*}$route_args
-if {[check_antennas]} {
+  set start [clock seconds]
   remove_fillers
-  repair_antennas $diode_master -iterations 1
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
+  repair_timing -setup -setup_margin $setup_margin -max_iterations $setup_repair_iterations -match_cell_footprint
+  repair_timing -hold -hold_margin $route_hold_margin -match_cell_footprint
+
+  # Only new and resized cells move in legalization: the others are locked
+  # around it, so their wires stay.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # changed cells and the nets on them
+  set changed 0
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  # A removed cell's nets may now join others, so they go too.
+  foreach name [dict keys $before] {
+    if {[$block findInst $name] eq "NULL"} {
+      incr changed
+      foreach net_name [dict get $before_nets $name] {
+        dict set touched $net_name 1
+      }
+    }
+  }
+  puts $summary "cells added, removed, resized or moved: $changed, nets on them: [dict size $touched]"
+  if {!$changed} {
+    puts $summary "repair changed nothing"
+    break
+  }
+
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
+
+  # The wires of every net on a changed cell go, and the router takes those
+  # nets up again from their guides; every other wire stays. An earlier form
+  # of this stage removed every signal wire but the clock tree's: the new
+  # routing cost the fit loop 0.3 to 0.55 ns of setup (runs r08-b and r08-c).
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  lassign $antenna_diode diode_master
+  set route_args [list -output_drc $reports/eco_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1]
   filler_placement $fill_cells
   detailed_route {*}$route_args
-}
-global_connect
-check_placement -verbose -report_file_name $reports/eco_check_placement.rpt
-set violations [regexp -all -line {^\s*violation type:} [read [set channel [open $reports/eco_drc.rpt]]][close $channel]]
-set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
-puts $summary "ECO: [expr {[clock seconds] - $start}] s, router violations $violations, antenna violations $antennas"
-if {$violations} {
-  close $summary
-  write_db $build/eco_failed.odb
-  error "$violations routing violations after the ECO, see $reports/eco_drc.rpt"
+  if {[check_antennas]} {
+    remove_fillers
+    repair_antennas $diode_master -iterations 1
+    filler_placement $fill_cells
+    detailed_route {*}$route_args
+  }
+  global_connect
+  check_placement -verbose -report_file_name $reports/eco_check_placement_$round.rpt
+  set violations [regexp -all -line {^\s*violation type:} [read [set channel [open $reports/eco_drc_$round.rpt]]][close $channel]]
+  set antennas [check_antennas -report_file $reports/eco_antennas_$round.rpt]
+  puts $summary "round $round: [expr {[clock seconds] - $start}] s, router violations $violations, antenna violations $antennas"
+  if {$violations} {
+    close $summary
+    write_db $build/eco_failed.odb
+    error "$violations routing violations after the ECO, see $reports/eco_drc_$round.rpt"
+  }
+
+  write_stage eco
+  set stage eco
 }
 
 write_final
 read_parasitics final
-puts $summary "after the ECO"
+puts $summary "final"
 write_slack_summary $summary
 puts $summary "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 close $summary
