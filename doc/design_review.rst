@@ -52,3 +52,27 @@ R2-3      A clk_dsp reset alone leaves the fits on an  high      A clk_dsp reset
           unloaded copy, or loses an acknowledged                table, stave_ready stays low until a new
           commit without a sign                                  commit, TABLE_VALID in STATUS
 ========  ===========================================  ========  ==========================================  ==========================================
+
+Results of the first full pass
+------------------------------
+
+The rows whose test waited for the first full pass, on run r08-d (the RTL
+of commit 3149191) and its whole sign-off run (``runs/route-closure.rst``):
+
+* DR-3: the runs ``workload``, ``top_rate``, ``echo_free`` and
+  ``reset_dsp`` of the frozen RTL at ``TAPS`` = 16 and 24 match the model
+  (``make check-taps``); the other runs are not part of that check.
+* DR-5: sign-off's gate-level runs of the bench on the final netlist, from
+  random start states, pass (gatesim).
+* DR-8: the four-state reset simulation on the final netlist passes
+  (``make check-reset-x``), with ``bus_in_valid`` driven low for two
+  cycles before ``bus_out_valid`` is read.
+* DR-9: the fit loop meets 7.27 ns at sign-off with no exception; every
+  setup endpoint has +0.014 ns or more. The flow's own extraction reads the
+  loop 0.17 ns short, so the margin is small.
+* DR-10: hold passes at every SRAM pin in both modes and at all corners
+  (worst hold slack of the design +0.100 ns); the SRAM clocks lead their
+  registers by 1.001 to 1.144 ns at the slow corner.
+* DR-11: the bus ports meet their budgets, and the port registers of
+  clk_dsp lie within 0.120 ns of their mean clock arrival (sign-off
+  clocks).

@@ -12,7 +12,10 @@ p08-e that of commit 08db497, which only gives ``angle_last`` a reset. That
 one flop moved the worst slack by 0.18 ns and the fit loop's by 0.69 ns, so
 placed figures of this design carry a few tenths of a nanosecond of placement
 noise. From r08-b on, the cell count and area leave out fill cells and
-include clock tree, repair buffers and antenna diodes.
+include clock tree, repair buffers and antenna diodes. The ECO rows of
+r08-d read the wire capacitance times 1.12 (slow) and 0.88 (fast), as
+sign-off does; the row r08-d/s is the sign-off run itself, whose DRC column
+counts sign-off's DRC markers.
 
 =========  =====  ==========  ===========  =========  =========  ========  =========  ========  ==========  ======================================
 Run        TAPS   Stage       WNS (ns)     TNS (ns)   Hold (ns)  Overflow  DRC        Cells     Area (um2)  Record
@@ -30,6 +33,10 @@ r08-a      8      route       +0.26        0          -0.049     0         0    
 r08-b      8      ECO         -0.106       -0.12      +0.046     0         0          44,058    845,478     `signoff-first`_
 r08-c      8      route       -0.065       -0.07      +0.001     0         0          \-        \-          `eco-reroute`_
 r08-c/e    8      ECO         -0.007       -0.01      +0.054     0         0          \-        \-          `eco-reroute`_
+r08-d      8      placement   -0.319       -2.70      -0.164     \-        \-         42,053    768,576     `route-closure`_
+r08-d      8      route       -0.040       -0.04      -0.026     0         0          \-        \-          `route-closure`_
+r08-d/e    8      ECO         -0.171       -0.65      +0.080     0         0          45,311    861,996     `route-closure`_
+r08-d/s    8      sign-off    +0.014       0          +0.100     0         0          45,311    861,996     `route-closure`_
 =========  =====  ==========  ===========  =========  =========  ========  =========  ========  ==========  ======================================
 
 .. _place-corridor: place-corridor.rst
@@ -39,3 +46,4 @@ r08-c/e    8      ECO         -0.007       -0.01      +0.054     0         0    
 .. _route-first: route-first.rst
 .. _signoff-first: signoff-first.rst
 .. _eco-reroute: eco-reroute.rst
+.. _route-closure: route-closure.rst

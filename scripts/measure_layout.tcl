@@ -3,7 +3,7 @@
 # openroad -exit -no_init scripts/measure_layout.tcl, with FLOW_DIR, FLOW_BUILD
 # and ROOT set as the flow sets them, LAYOUT_ODB the database to measure and
 # MEASURE_DIR the folder of the report. Parasitics are extracted afresh from
-# the database. The script fails, after writing what it measured, when a
+# the database (see below). The script fails, after writing what it measured, when a
 # register or SRAM clock pin has no propagated clock, when a clock pin hangs
 # on a clock port without a tree between, or when an SRAM's clock lead at the
 # slow corner is off the target of the clock plan by more than its tolerance.
@@ -99,11 +99,16 @@ if {[llength $failures]} {
 # timing with the clock tree built, on parasitics extracted here
 set ::clock_tree_built 1
 setup_timing
+# The kit's rules are nominal: the wire capacitance is taken times 1.12 at
+# the slow corner and 0.88 at the fast one, as sign-off takes it.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/measure.spef
+foreach {scene scale} {slow 1.12 fast 0.88} {
+  adjust_rc -cc_factor $scale -gndc_factor $scale
+  write_spef $out/measure_$scene.spef
+}
 foreach scene {slow fast} {
-  read_spef -corner $scene $out/measure.spef
+  read_spef -corner $scene $out/measure_$scene.spef
 }
 
 # insertion delay and skew at the registers, and each SRAM's lead
