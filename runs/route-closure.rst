@@ -77,7 +77,12 @@ Sign-off
   comes through those registers. Equivalence of the final netlist with the
   synthesized one passes, and so does the bench on the final netlist.
 
-Every other failure was a pending row with nothing under it. Passed on
+Every other failure was a pending row with nothing under it. With the
+pending list that lists only the two items above (and the project's row on
+the cell limit), a second run on the same database (``--out
+build/signoff/verify``) ended SIGNOFF OPEN: 28 checks passed, rtl and
+electrical open, and record found the figures equal to
+``runs/signoff.csv``. Passed on
 their items: setup (+0.014 ns) and hold (+0.100 ns) over both modes and
 all corners, clocks (port skew at most 0.120 ns against 0.5 ns, clock-pin
 slew 97 ps against 150 ps at the typical corner), electrical but the two

@@ -26,7 +26,10 @@ register-by-register comparison of the final netlist with the RTL, which
 finds no partner for 32 registers that synthesis renamed. Setup and hold
 in both modes at every corner, the clock trees, DRC, LVS, antennas, the
 power grid, IR drop, power, crossings, equivalence with the synthesized
-netlist and the bench on the final netlist pass. @@VERIFY@@ The project's
+netlist and the bench on the final netlist pass. A second run of the same configuration with that
+pending list, on the same database, ended SIGNOFF OPEN: 28 checks passed,
+rtl and electrical are open, and the record check found the run's figures
+equal to `runs/signoff.csv`. The project's
 own checks on the final layout pass (scan shift through all 8 chains, the
 four-state reset simulation on the final netlist, no TopMetal2, and the
 layout measurement).
