@@ -23,11 +23,12 @@ failure was a row of `signoff/pending` that no longer had anything under
 it. Those rows are gone, and the two items stand in `signoff/pending` with
 their figure and cause: slew at two data inputs of one SRAM, and the
 register-by-register comparison of the final netlist with the RTL, which
-finds no partner for 32 registers that synthesis renamed. Setup and hold
+finds no partner for 32 RTL registers of the filter bank (the final
+netlist has 10 unpaired registers of like names, such as
+`u_filter_bank.product[27]_reg`). Setup and hold
 in both modes at every corner, the clock trees, DRC, LVS, antennas, the
 power grid, IR drop, power, crossings, equivalence with the synthesized
-netlist and the bench on the final netlist pass. A second run of the same configuration with that
-pending list, on the same database, ended SIGNOFF OPEN: 28 checks passed,
+netlist and the bench on the final netlist pass. A second run of the same configuration with that pending list, on the same database, ended SIGNOFF OPEN: 28 checks passed,
 rtl and electrical are open, and the record check found the run's figures
 equal to `runs/signoff.csv`. The project's
 own checks on the final layout pass (scan shift through all 8 chains, the
@@ -72,10 +73,11 @@ Open points:
   their drivers stand in the bus corridor, 330 um from the macro's pin
   edge, and the ECO's design repair did not hold after rerouting.
 * The sign-off's comparison of the final netlist with the RTL cannot pair
-  32 registers of the filter bank's products and sums, whose flattened
-  array names synthesis changes; equivalence with the synthesized netlist
-  and the bench on the final netlist pass. Synthesis has to keep those
-  names.
+  32 registers of the filter bank's products and sums; the likely cause,
+  not yet shown, is that synthesis names flattened array registers
+  differently. Equivalence with the synthesized netlist and the bench on
+  the final netlist pass. Synthesis has to keep those names, or the
+  registers need another entry in the configuration.
 * The flow's own extraction, with sign-off's 1.12 and 0.88 capacitance
   factors, reads the fit loop 0.17 ns short where sign-off passes it, so
   the loop has little margin either way.
