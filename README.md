@@ -63,7 +63,7 @@ Figures of run r08-d (RTL of commit 3149191, flow of commit 5901b58,
 | Scan | 8 chains, full scan | 7 x 815/816 on clk_dsp, 263 on clk_cfg; shift simulation through every chain passes | met |
 | DRC, LVS, antennas | clean | pass | met |
 | Equivalence with the RTL | registers pair | 201 of 6,199 next states differ in the comparison, which finds no partner for 32 RTL registers | open |
-| Power, sustained workload | (reported) | 100.6 mW at the typical corner | measured |
+| Power, sustained workload | (reported) | 100.7 mW at the typical corner | measured |
 | Mutants caught | 85% of 30, 70% of 20 | 26 of 30, 16 of 20 | met |
 | Coverage | 90% lines and branches | 100% and 100%, one exclusion (FIT_STALLS increment) | met |
 
