@@ -1,11 +1,11 @@
 Espinho-AOA floorplan
 =====================
 
-Espinho-AOA is one flat block with six SRAM macros and about 36,900
+Espinho-AOA is one flat block with six SRAM macros and about 36,700
 synthesized cells. Four two-port macros stand in two strips along the north
-and south core edges, the two single-port macros of the angle store stand in
-the east part of the center band, and the 257-bit imaging bus crosses the
-middle of the center band in a corridor of its own. The flow in ``flow/``
+and south core edges, the two single-port macros of the angle store stand as
+a facing pair at the east end, north of the bus corridor, and the 257-bit
+imaging bus crosses the middle of the center band in a corridor of its own. The flow in ``flow/``
 builds this floorplan from the synthesized netlist, and
 ``scripts/check_floorplan.tcl`` holds the placed design to it. All sizes and
 margins below are settings in ``flow/settings.tcl``.
@@ -13,8 +13,12 @@ margins below are settings in ``flow/settings.tcl``.
 Outline
 -------
 
-The outline has an aspect ratio of 1.5, long side east-west, and is sized so
-that the scan-inserted cells and the six macros fill 53% of the core. Every
+The outline has an aspect ratio of 1.5, long side east-west, and was sized so
+that the scan-inserted cells and the six macros fill 53% of the core. It is
+frozen with the RTL (commit 3149191): die 1,865.28 x 1,258.74 um
+(2,347,903 um2), core 1,845.12 x 1,236.06 um. The floorplan stage takes the
+core from the settings and prints beside it the core that the derivation
+below would give for the netlist at hand. Every
 flop becomes its scan twin (``sg13g2_dfrbp_1`` to ``sg13g2_sdfrbp_1``), so
 the scan-inserted area is the synthesized cell area plus the area step of one
 flop for every flop. The floorplan stage computes this on every run, checks
@@ -45,30 +49,97 @@ Macros
 The macros are found by their master and instance names, and their places
 follow from the core edges:
 
-===============================  =========  ======  ===============================================
+===============================  =========  ======  ======================================================
 Instance                         Macro      Orient  Place
-===============================  =========  ======  ===============================================
+===============================  =========  ======  ======================================================
 u_filter_bank.u_hist0.u_sram     2P 256x32  R0      north strip, flush with the west and north edges
-u_band_ring.u_ring_even.u_sram   2P 256x32  R0      north strip, 40 um east of u_hist0
+u_band_ring.u_ring_even.u_sram   2P 256x32  R0      north strip, 10 um east of u_hist0
 u_filter_bank.u_hist1.u_sram     2P 256x32  MX      south strip, under u_hist0
 u_band_ring.u_ring_odd.u_sram    2P 256x32  MX      south strip, under u_ring_even
-u_angle_store.u_state0.u_sram    1P 256x32  R0      40 um north of the bus corridor
-u_angle_store.u_state1.u_sram    1P 256x32  MX      40 um south of the bus corridor
-===============================  =========  ======  ===============================================
+u_angle_store.u_state1.u_sram    1P 256x32  MX      flush with the east edge, one halo above the corridor
+u_angle_store.u_state0.u_sram    1P 256x32  R0      flush with the east edge, facing u_state1 across 100 um
+===============================  =========  ======  ======================================================
 
 Every macro has its pins on one long edge, which faces the logic: south in R0
-and north in MX. The angle-store macros end 40 um west of the stage-2 region
-of the bus. No macro is rotated, because the supply pins run north-south on
-Metal4 and the Metal5 straps must cross them.
+and north in MX. No macro is rotated, because the supply pins run
+north-south on Metal4 and the Metal5 straps must cross them. Each macro has a
+hard halo of 10 um, and the cell rows are cut at the halo, so no cell and no
+Metal1 rail of the grid reaches a macro's own Metal1. The two macros of a
+strip stand 10 um apart, so their halos meet and the channel takes no
+cells. ``clk_dsp`` enters the block over the channel of the north strip.
 
-Each macro has a hard halo of 10 um, and the cell rows are cut at the halo,
-so no cell and no Metal1 rail of the grid reaches a macro's own Metal1.
-Beyond the halo at the pin edge, a band
-of 25 um at a placement density of at most 50% keeps room for the hold delay
-cells of the SRAM inputs, which the clock tree stage adds. The 40 um channel
-between the two macros of a strip is blocked for cells, so the placer does
-not crowd its mouth, and ``clk_dsp`` enters the block over the channel of the
-north strip.
+Angle store
+~~~~~~~~~~~
+
+The angle store writes one record register (``write_data``) into both of
+its macros, reads each macro into its own pin register (``pin_data``) and
+sends the readout east to the angle port. The two macros therefore face
+each other across one channel, where that logic stands within reach of
+both pin edges, and the angle port pins sit on the east edge at the mouth of
+that channel. The pair is as wide as a macro, 416.64 um, and the east end
+beside the strips is only 399.46 um wide with the 40 um strip channel of the
+first floorplan, so the strip channel is 10 um and the ring macros end at
+x = 1,425.74 um, west of the pair's halo (x = 1,428.56 um). No part of the
+pair stands in front of a ring macro's pin edge.
+
+The pair stands north of the corridor, flush with the east edge.
+``u_state1`` has its back edge one halo above the corridor, so behind it is
+only the corridor and the bus's stage-2 region, and ``u_state0`` faces it
+across a channel of 100 um between the halos (y = 918.8 to 1,018.8 um),
+about 42,700 um2 against about 6,000 um2 of angle store cells and the two
+pin-edge bands. Behind ``u_state0`` a strip of 90 um up to the north edge
+takes the register file under the north-edge pins, which has no connection
+to the angle store macros.
+
+The issue logic, the fit loop and the divider, which count, seed and write
+the store, sit north of the corridor with the scaler. A first try of this
+floorplan put the pair in the south-east corner (run p09-a): every path
+between the issue logic and the store's occupancy counter then crossed the
+corridor, and placement read -1.08 ns on it, against -0.32 ns worst in
+run r08-d.
+
+In the first floorplan the pair stood north and south of the corridor, pins
+facing it. Their pin edges then faced the corridor's 50% blockage, so the
+drivers of ``u_state1``'s inputs were placed south of that macro and their
+wires ran round it (runs r08-b and r08-c). A hard blockage behind both macros
+moved the fault: it covered the east 200 um of both ring macros' pin edges,
+and two data inputs of ``u_ring_even`` were driven from the corridor, 330 um
+away, over the slew limit (run r08-d). The blockages also took 287,000 um2
+(12.6% of the core) out of placement.
+
+Pin-edge bands and pin distances
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In front of every macro's halo, a band of 30 um along the whole pin edge
+holds the registers and hold delay cells of its pins. A 2P macro has about
+90 such registers and, at a clock lead of about 1.0 ns (DR-10), up to one
+delay cell for each input, so about 7,700 um2 over 703 um of edge, which is
+11 um of depth when full and 18 um at 60% density. No other macro, halo,
+blockage or region may reach into a band. There is no partial blockage at
+a pin edge any more, since such a band stops exactly the cells that the
+pins need, and legalization finds room for the delay cells at 55 to 60%
+utilization.
+
+Several registers of the RTL serve two macros: the history address and
+input word (``u_filter_bank.port_address``, ``input_word``) go to both
+``u_hist0`` and ``u_hist1``, the ring write data, write address and read
+addresses (``u_band_ring.write_data``, ``write_slot``,
+``read_address_odd``) to both ring macros, and the record register to both
+state macros. The strips stand 963 um apart, so such a register stands in
+the middle and its nets reach each macro through buffers. The bound on the
+distance between a pin and its nearest cell follows from the slew limit of
+the SRAM inputs (0.595 ns at the slow corner). Design repair holds slew to
+that limit less its 30% margin, 0.417 ns, which a drive-1 cell
+(``sg13g2_sdfrbp_1``) reaches at 65 fF. At the flow's 0.173 fF/um, scaled
+by 1.12 at the slow corner, that is 300 um of wire beside a 5 fF pin.
+Every SRAM signal pin but the clocks must have the cell that drives it, or
+the farthest cell that it drives, within 300 um (Manhattan distance from
+pin to pin). Design repair buffers every wire from 270 um on
+(``max_wire_length``), which leaves 30 um for legalization and the offset
+of a pin within its cell (with repair at 300 um, one pin of ``u_hist0`` was
+302.7 um from its buffer in run p09-b). In run r08-d (placed database) the worst pins were 412 to
+718 um from their cells, and the first floorplan misses the check on every
+macro.
 
 Bus corridor
 ------------
@@ -77,8 +148,7 @@ The corridor is 300 um high and centred in the band between the strips. Stage
 1 of ``u_bus_pipe`` (``stage_valid``, ``stage_data`` and its clock gate)
 stands in a region of 150 x 300 um at the west end, and stage 2
 (``bus_out_valid``, ``bus_out_data`` and its clock gate) in one at the east
-end. The regions are exclusive placement regions whose groups are found by
-instance name. Each stage flop is placed on the row of the bus pin that it
+end. The stage cells are found by instance name. Each stage flop is placed on the row of the bus pin that it
 serves, from the outer edge inwards and behind its port buffer (and, on the
 bus out side, the buffer that synthesis puts on each output name), so the
 bits keep their order across the corridor and the flop-to-flop hop of about
@@ -86,11 +156,17 @@ bits keep their order across the corridor and the flop-to-flop hop of about
 Between the regions, a blockage of 50% keeps part of Metal3 and Metal5 free
 for the 257 wires and their repeaters.
 
-The global placer in this OpenROAD version mishandles a fence among macros,
-so the place stage swaps the two regions for hard blockages while it runs;
-their cells are already fixed. The detailed placer takes a partial blockage
-for a full one, so the partial blockages, which only steer the global placer,
-are removed before legalization.
+The floorplan stage places the stage cells itself and fixes them, and then
+turns each region into a hard blockage over its cells, so no other cell
+enters it in global placement. The global placer in this OpenROAD version
+mishandles a fence among macros, and with rows cut at the macros the
+detailed placer's region check takes the region cells of the upper rows for
+misplaced (569 cells in run p09-a) and fixed cells under a blockage for
+cells off the rows, so neither a region nor the blockage is kept after
+global placement. The detailed placer takes a partial blockage for a full
+one, so the partial blockage of the corridor, which only steers the global
+placer, is removed before legalization as well. Repair and clock buffers
+that later stages add may then stand among the stage cells.
 
 Pins
 ----
@@ -104,7 +180,7 @@ Interface                                      Edge   Layers          Segment
 =============================================  =====  ==============  ==============================================
 Stave link                                     west   Metal3          10 to 130 um north of the corridor
 Bus in                                         west   Metal3, Metal5  the corridor's height, layers alternating by bit
-Angle port                                     east   Metal3          10 to 130 um north of the corridor
+Angle port                                     east   Metal3          the channel of the angle store, 10 um inside its halos
 Bus out                                        east   Metal3, Metal5  the corridor's height, layers alternating by bit
 clk_dsp                                        north  Metal4          over the channel of the north strip
 Register port, clk_cfg, resets and test ports  north  Metal2, Metal4  20 um east of the north strip to the core's end
@@ -152,7 +228,14 @@ check-floorplan``) and fails on any of:
 * a macro that is missing, not in its orientation, or not flush with its core
   edge,
 * a cell in a macro's halo,
-* a bus stage cell outside its region, or a missing region,
+* another macro, halo, blockage or region in a macro's pin-edge band (the
+  blockages as the floorplan drew them, before placement drops the partial
+  ones),
+* an SRAM signal pin, clocks aside, farther than 300 um from the cell that
+  drives it or from the farthest cell that it drives (the figure is printed
+  for each macro),
+* a bus stage cell outside its stage area, or a stage area without its hard
+  blockage,
 * a pin off its interface's edge or layers,
 * a signal layer above Metal5 in the settings or on a pin, and any shape on
   TopMetal2.

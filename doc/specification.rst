@@ -146,6 +146,13 @@ length nearest that size (see the run record on the prototype length). The
 shorter prototype has a shallower stop band, so neighbouring bands overlap
 more. Throughput does not change.
 
+The 32,000 cells of the plan were an estimate. At ``TAPS`` = 8 and the RTL
+frozen at commit 3149191, run r08-d measured 36,693 synthesized and 42,053
+placed cells, and these measured figures replace the estimate as the
+planned size. Nothing is padded or cut to meet the estimate. The cell limit
+of sign-off (64,000) is a ceiling of twice the estimate, because synthesis
+settings alone move the count by about half.
+
 The coefficients are a windowed-sinc low-pass prototype with its cutoff at
 1/16 of the stave sample rate::
 

@@ -61,6 +61,18 @@ proc setup_timing {} {
   set_false_path -setup -to [get_pins -quiet */SCD]
 }
 
+# The bus stage areas at the corridor's ends, in database units
+proc bus_stage_areas {} {
+  global corridor_height stage_width row_height
+  set core [[ord::get_db_block] getCoreArea]
+  set height [ord::microns_to_dbu $corridor_height]
+  set width [ord::microns_to_dbu $stage_width]
+  set row [ord::microns_to_dbu $row_height]
+  set bottom [expr {[$core yMin] + round(([$core dy] - $height) / 2.0 / $row) * $row}]
+  return [list [list [$core xMin] $bottom [expr {[$core xMin] + $width}] [expr {$bottom + $height}]] \
+    [list [expr {[$core xMax] - $width}] $bottom [$core xMax] [expr {$bottom + $height}]]]
+}
+
 proc write_stage {name} {
   global build
   write_db $build/$name.odb.tmp

@@ -75,19 +75,17 @@ foreach inst [$block getInsts] {
 set scan_area [cell_area]
 
 # outline
-# The scan-inserted cells and the six macros fill target_utilization of a
-# core of aspect_ratio, long side east-west, on whole rows and sites.
+# The core is frozen in the settings. The core that the scan-inserted cells
+# and the six macros would fill to target_utilization is printed beside it.
 set estimate [expr {$synth_area + $flop_count * $scan_step}]
 set core_area [expr {($estimate + $macro_area) / $target_utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
 set utilization [expr {($scan_area + $macro_area) / ($core_width * $core_height)}]
 puts "outline: synthesized cells [format %.0f $synth_area] um2"
 puts "outline: scan step $flop_count x [format %.4f $scan_step] = [format %.0f [expr {$flop_count * $scan_step}]] um2"
 puts "outline: scan-inserted cells [format %.0f $estimate] um2 (measured [format %.0f $scan_area] um2)"
 puts "outline: macros [format %.0f $macro_area] um2"
 puts "outline: core ([format %.0f $estimate] + [format %.0f $macro_area]) / $target_utilization = [format %.0f $core_area] um2"
-puts "outline: core [format %.2f $core_width] x [format %.2f $core_height] um, utilization [format %.4f $utilization]"
+puts "outline: frozen core [format %.2f $core_width] x [format %.2f $core_height] um, utilization [format %.4f $utilization]"
 if {abs($scan_area - $estimate) > 1.0} {
   error "scan-inserted area [format %.1f $scan_area] differs from the estimate [format %.1f $estimate]"
 }
@@ -158,12 +156,14 @@ foreach {pattern master row orient} $macros {
       dict lappend strips $row $inst
     }
     above {
-      set x [expr {$core_right - $stage_width - $state_gap - $width}]
-      place_at $inst $x [expr {$corridor_top + $state_gap}] $orient
+      # flush with the east edge, back edge one halo above the corridor
+      set above_top [expr {$corridor_top + $macro_halo + $height}]
+      place_at $inst [expr {$core_right - $width}] [expr {$corridor_top + $macro_halo}] $orient
     }
-    below {
-      set x [expr {$core_right - $stage_width - $state_gap - $width}]
-      place_at $inst $x [expr {$corridor_bottom - $state_gap - $height}] $orient
+    facing {
+      # flush with the east edge, pin edge a channel and two halos above the other
+      set facing_bottom [expr {$above_top + 2 * $macro_halo + $state_channel}]
+      place_at $inst [expr {$core_right - $width}] $facing_bottom $orient
     }
   }
   set box [$inst getBBox]
@@ -171,8 +171,8 @@ foreach {pattern master row orient} $macros {
 }
 
 # keep-outs
-# A hard halo rings every macro. Beyond the halo at the pin edge, a band at
-# partial density keeps room for the hold delay cells of the SRAM inputs.
+# A hard halo rings every macro. Nothing else is kept out at a pin edge, so
+# the registers and hold delay cells of the pins can stand right there.
 proc clip_to_core {x1 y1 x2 y2} {
   global core_left core_bottom core_right core_top
   return [list [expr {max($x1, $core_left)}] [expr {max($y1, $core_bottom)}] \
@@ -190,45 +190,16 @@ foreach inst [$block getInsts] {
   set y2 [um [$box yMax]]
   create_blockage -region [clip_to_core [expr {$x1 - $macro_halo}] [expr {$y1 - $macro_halo}] \
     [expr {$x2 + $macro_halo}] [expr {$y2 + $macro_halo}]]
-  if {[$inst getOrient] eq "R0"} {
-    set edge [list $x1 [expr {$y1 - $macro_halo - $pin_edge_depth}] $x2 [expr {$y1 - $macro_halo}]]
-  } else {
-    set edge [list $x1 [expr {$y2 + $macro_halo}] $x2 [expr {$y2 + $macro_halo + $pin_edge_depth}]]
-  }
-  create_blockage -region [clip_to_core {*}$edge] -max_density $pin_edge_density
-}
-
-# Nothing stands behind a state macro, between its back edge and the core's
-# edge: a cell there reaches the macro's pins only round the macro, as the
-# drivers of u_state1's data inputs did in runs r08-b and r08-c.
-foreach {pattern master row orient} $macros {
-  if {$row ni {above below}} {
-    continue
-  }
-  set box [[find_macro $pattern $master] getBBox]
-  set x1 [expr {[um [$box xMin]] - $macro_halo}]
-  set x2 [expr {[um [$box xMax]] + $macro_halo}]
-  if {$row eq "above"} {
-    set area [clip_to_core $x1 [um [$box yMax]] $x2 $core_top]
-  } else {
-    set area [clip_to_core $x1 $core_bottom $x2 [um [$box yMin]]]
-  }
-  create_blockage -region $area
-  puts [format "behind %s: blockage (%.2f, %.2f) to (%.2f, %.2f)" $pattern {*}$area]
 }
 
 # No row runs under a macro or its halo, so neither cells nor the grid's
 # Metal1 rails reach the macro's own Metal1.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# The channel between the two macros of a strip takes no cells, so the
-# placer does not crowd its mouth.
+# The channel between the two macros of a strip lies inside their halos.
 dict for {row insts} $strips {
   lassign $insts west east
-  set x1 [um [[$west getBBox] xMax]]
-  set x2 [um [[$east getBBox] xMin]]
-  create_blockage -region [list $x1 [um [[$west getBBox] yMin]] $x2 [um [[$west getBBox] yMax]]]
-  puts "channel $row: x $x1 to $x2"
+  puts "channel $row: x [um [[$west getBBox] xMax]] to [um [[$east getBBox] xMin]]"
 }
 
 # bus corridor
@@ -309,7 +280,7 @@ set strip_end [expr {[um [[$east getBBox] xMax]] + $macro_halo + 10.0}]
 set segments [dict create \
   stave [list [expr {$corridor_top + 10}] [expr {$corridor_top + 130}]] \
   bus_in [list [expr {$corridor_bottom + 5}] [expr {$corridor_top - 5}]] \
-  angle [list [expr {$corridor_top + 10}] [expr {$corridor_top + 130}]] \
+  angle [list [expr {$above_top + $macro_halo + 10}] [expr {$facing_bottom - $macro_halo - 10}]] \
   bus_out [list [expr {$corridor_bottom + 5}] [expr {$corridor_top - 5}]] \
   clock [list [expr {$channel_middle - 1}] [expr {$channel_middle + 1}]] \
   control [list $strip_end [expr {$core_right - 10}]]]
@@ -503,6 +474,23 @@ proc place_stage {group} {
 
 foreach group $stage_groups {
   place_stage $group
+}
+
+# The stage cells are fixed now, so each region becomes a hard blockage that
+# keeps other cells out in global placement, where it ends. A region is of
+# no use here: with rows cut at the macros, the detailed placer's region
+# check takes region cells in the upper rows for misplaced (569 of them,
+# run p09-a), and it takes fixed cells under a blockage for cells off the rows.
+foreach group $stage_groups {
+  set region [$group getRegion]
+  set box [lindex [$region getBoundaries] 0]
+  set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set name [$region getName]
+  $region removeGroup $group
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+  odb::dbBlockage_create $block {*}$area
+  puts "stage $name: fixed cells under a hard blockage"
 }
 
 # tie cells

@@ -15,22 +15,6 @@ if {$findings ne ""} {
 }
 
 # global placement
-# The global placer mishandles a fence among macros, so the bus stage regions
-# give way to hard blockages while it runs and come back for legalization.
-# Their cells are already fixed in place.
-set fences {}
-foreach region [$block getRegions] {
-  set box [lindex [$region getBoundaries] 0]
-  set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  set groups [$region getGroups]
-  foreach group $groups {
-    $region removeGroup $group
-  }
-  lappend fences [list [$region getName] [$region getRegionType] $area $groups \
-    [odb::dbBlockage_create $block {*}$area]]
-  odb::dbRegion_destroy $region
-}
-
 set start [clock seconds]
 set place_args [list -density $place_density]
 if {$timing_driven} {
@@ -40,31 +24,24 @@ global_placement {*}$place_args
 puts "global placement: [expr {[clock seconds] - $start}] s"
 
 # The detailed placer takes a partial blockage for a full one, so the partial
-# blockages, which only steer the global placer, end here.
-set partial 0
+# blockages, which only steer the global placer, end here. So do the hard
+# blockages over the bus stage cells, which the detailed placer would take
+# for cells off the rows.
+set removed 0
 foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0} {
+  set box [$blockage getBBox]
+  set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[$blockage getMaxDensity] > 0 || $area in [bus_stage_areas]} {
     odb::dbBlockage_destroy $blockage
-    incr partial
+    incr removed
   }
 }
-puts "partial blockages removed: $partial"
-
-foreach fence $fences {
-  lassign $fence name type area groups blockage
-  odb::dbBlockage_destroy $blockage
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType $type
-  odb::dbBox_create $region {*}$area
-  foreach group $groups {
-    $region addGroup $group
-  }
-}
+puts "partial and stage blockages removed: $removed"
 
 # repair and legalization
 estimate_parasitics -placement
 set start [clock seconds]
-repair_design -match_cell_footprint
+repair_design -max_wire_length $max_wire_length -match_cell_footprint
 puts "repair_design: [expr {[clock seconds] - $start}] s"
 detailed_placement
 check_placement -verbose -report_file_name $reports/check_placement.rpt

@@ -51,28 +51,44 @@ set flop_master sg13g2_dfrbp_1
 set scan_flop_master sg13g2_sdfrbp_1
 
 # floorplan
+# The outline is frozen with the RTL (commit 3149191): the core of 53% at
+# 1.5:1 that the first full pass derived, die 1,865.28 x 1,258.74 um.
 set target_utilization 0.53
 set aspect_ratio 1.5
+set core_width 1845.12
+set core_height 1236.06
 set core_margin 10.0
 set macro_halo 10.0
-set pin_edge_depth 25.0
-set pin_edge_density 50
-set strip_channel 40.0
+set strip_channel 10.0
 set corridor_height 300.0
 set stage_width 150.0
 set corridor_density 50
-set state_gap 20.0
+# Registers and hold delay cells of an SRAM pin stand in this band in front
+# of the halo, which no other macro, halo or blockage may reach.
+set pin_edge_depth 30.0
+# A drive-1 cell reaches the SRAM input slew limit less the slew margin
+# (0.417 ns at the slow corner) at 65 fF, which is 300 um of wire at
+# 0.194 fF/um, so every SRAM pin must have its driver or receiver within
+# sram_pin_distance. Repair buffers wires from 270 um on, which leaves 30 um
+# for legalization and pin offsets (repair at 300 um left one pin at 302.7
+# um in run p09-b).
+set sram_pin_distance 300.0
+set max_wire_length 270.0
 
 # macros, found by master and instance name
-# name pattern, master, row, orientation
+# name pattern, master, place, orientation
+# The angle store pair stands at the east end north of the bus corridor,
+# flush with the east edge: u_state1 with its back one halo above the
+# corridor, u_state0 above it, pin edges facing across a channel.
 set macros {
   u_filter_bank.u_hist0.u_sram    RM_IHPSG13_2P_256x32_c2_bm_bist north R0
   u_band_ring.u_ring_even.u_sram  RM_IHPSG13_2P_256x32_c2_bm_bist north R0
   u_filter_bank.u_hist1.u_sram    RM_IHPSG13_2P_256x32_c2_bm_bist south MX
   u_band_ring.u_ring_odd.u_sram   RM_IHPSG13_2P_256x32_c2_bm_bist south MX
-  u_angle_store.u_state0.u_sram   RM_IHPSG13_1P_256x32_c2_bm_bist above R0
-  u_angle_store.u_state1.u_sram   RM_IHPSG13_1P_256x32_c2_bm_bist below MX
+  u_angle_store.u_state1.u_sram   RM_IHPSG13_1P_256x32_c2_bm_bist above MX
+  u_angle_store.u_state0.u_sram   RM_IHPSG13_1P_256x32_c2_bm_bist facing R0
 }
+set state_channel 100.0
 
 # bus stage registers, by instance name
 set bus_stage_first {u_bus_pipe.stage_* u_bus_pipe.u_cg_first.*}

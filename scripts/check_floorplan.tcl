@@ -102,6 +102,12 @@ foreach {pattern master row orient} $macros {
     miss "macro [$inst getName] is [$inst getOrient], not $orient"
   }
   switch $row {
+    above -
+    facing {
+      if {abs($x2 - $core_right) > $tolerance} {
+        miss "macro [$inst getName] is not flush with the east core edge"
+      }
+    }
     north {
       if {abs($y2 - $core_top) > $tolerance} {
         miss "macro [$inst getName] is not flush with the north core edge"
@@ -139,26 +145,141 @@ foreach {name keep_out} $keep_outs {
   }
 }
 
-# bus stage cells inside their regions
-foreach region [$block getRegions] {
-  set area [box_um [lindex [$region getBoundaries] 0]]
-  set members 0
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      incr members
-      lassign [box_um [$inst getBBox]] x1 y1 x2 y2
-      lassign $area rx1 ry1 rx2 ry2
-      if {$x1 < $rx1 - $tolerance || $y1 < $ry1 - $tolerance || $x2 > $rx2 + $tolerance || $y2 > $ry2 + $tolerance} {
-        miss "[$inst getName] lies outside region [$region getName]"
+# pin-edge bands
+# In front of each macro's pin edge, from its halo out to pin_edge_depth, no
+# other macro, halo or blockage may stand. Blockages are read from the
+# floorplan, before placement drops the partial ones.
+set start_block [[$start getChip] getBlock]
+set bands {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+  if {[$inst getOrient] in {R0 MY}} {
+    set band [list $x1 [expr {$y1 - $macro_halo - $pin_edge_depth}] $x2 [expr {$y1 - $macro_halo}]]
+  } else {
+    set band [list $x1 [expr {$y2 + $macro_halo}] $x2 [expr {$y2 + $macro_halo + $pin_edge_depth}]]
+  }
+  lappend bands [$inst getName] $band
+}
+foreach {name band} $bands {
+  foreach {other keep_out} $keep_outs {
+    if {$other ne $name && [overlap $band $keep_out]} {
+      miss "the macro or halo of $other stands in the pin-edge band of $name"
+    }
+  }
+  foreach blockage [$start_block getBlockages] {
+    set area [box_um [$blockage getBBox]]
+    # the macro's own halo, clipped to the core
+    set own 0
+    foreach {other keep_out} $keep_outs {
+      lassign $keep_out kx1 ky1 kx2 ky2
+      lassign $area bx1 by1 bx2 by2
+      if {$other eq $name && $bx1 >= $kx1 - $tolerance && $by1 >= $ky1 - $tolerance &&
+          $bx2 <= $kx2 + $tolerance && $by2 <= $ky2 + $tolerance} {
+        set own 1
+      }
+    }
+    if {!$own && [overlap $band $area]} {
+      miss [format "a blockage (%.2f, %.2f) to (%.2f, %.2f) stands in the pin-edge band of %s" {*}$area $name]
+    }
+  }
+  foreach region [$start_block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {[overlap $band [box_um $box]]} {
+        miss "region [$region getName] stands in the pin-edge band of $name"
       }
     }
   }
-  puts "region [$region getName]: $members cells"
 }
-foreach {name patterns} [list bus_first $bus_stage_first bus_second $bus_stage_second] {
-  if {[$block findRegion $name] eq "NULL"} {
-    miss "region $name is missing"
+
+# SRAM pin distances
+# For every signal pin of a macro but its clocks: the Manhattan distance to
+# the cell that drives it, or to the farthest cell that it drives.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set longest 0.0
+  set longest_pin ""
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    set net [$iterm getNet]
+    if {[$mterm getSigType] in {POWER GROUND} || [$mterm getName] in $sram_clock_pins || $net eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+      miss "[$inst getName]/[$mterm getName] has no pin shape"
+      continue
+    }
+    set far 0.0
+    set far_cell ""
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] isBlock]} {
+        continue
+      }
+      if {[$iterm isInputSignal] && ![$other isOutputSignal]} {
+        continue
+      }
+      lassign [$other getAvgXY] found x y
+      if {!$found} {
+        set box [[$other getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set distance [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      if {$distance > $far} {
+        set far $distance
+        set far_cell [[$other getInst] getName]
+      }
+    }
+    if {$far_cell eq "" && [$iterm isInputSignal]} {
+      miss "[$inst getName]/[$mterm getName] has no driving cell"
+    }
+    if {$far > $longest} {
+      set longest $far
+      set longest_pin "[$mterm getName] and $far_cell"
+    }
+  }
+  puts [format "pin distance %s: %.1f um (%s), bound %.1f um" [$inst getName] $longest $longest_pin $sram_pin_distance]
+  if {$longest > $sram_pin_distance} {
+    miss [format "%s: %.1f um from %s, over the bound of %.1f um" [$inst getName] $longest $longest_pin $sram_pin_distance]
+  }
+}
+
+# bus stage cells inside their areas
+# The stage areas are the corridor's ends.
+set corridor_bottom [expr {$core_bottom + round(($core_top - $core_bottom - $corridor_height) / 2 / $row_height) * $row_height}]
+set corridor_top [expr {$corridor_bottom + $corridor_height}]
+set stage_areas [dict create \
+  first [list $core_left $corridor_bottom [expr {$core_left + $stage_width}] $corridor_top] \
+  second [list [expr {$core_right - $stage_width}] $corridor_bottom $core_right $corridor_top]]
+foreach {stage patterns} [list first $bus_stage_first second $bus_stage_second] {
+  set area [dict get $stage_areas $stage]
+  lassign $area rx1 ry1 rx2 ry2
+  set members 0
+  foreach inst [$block getInsts] {
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set match 1
+      }
+    }
+    if {!$match} {
+      continue
+    }
+    incr members
+    lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+    if {$x1 < $rx1 - $tolerance || $y1 < $ry1 - $tolerance || $x2 > $rx2 + $tolerance || $y2 > $ry2 + $tolerance} {
+      miss "[$inst getName] lies outside the area of bus stage $stage"
+    }
+  }
+  if {!$members} {
+    miss "bus stage $stage: no cell matches $patterns"
+  }
+  puts "bus stage $stage: $members cells"
 }
 
 # pins: edge and layer by interface
