@@ -10,11 +10,19 @@ foreach lib $macro_libs(slow) {
 }
 
 # elaboration
-read_slang --top $top -G TAPS=$::env(TAPS) -D SYNTHESIS --ignore-assertions --no-implicit-memories {*}$::env(RTL_FILES)
+read_slang --top $top -G TAPS=$::env(TAPS) -D SYNTHESIS --ignore-assertions {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 chformal -remove
 delete t:\$print
+
+# Unpacked arrays are read as memories and mapped to flops at once, so each
+# element keeps its RTL name (product[0][27], not product[27] as a flat vector)
+# and the comparison with the RTL can pair it. The unnamed case ROMs are left
+# to synthesis.
+yosys proc
+memory_collect
+memory_map t:\$mem_v2 c:\$* %d
 
 # The instantiated clock gates must survive every optimization.
 select -assert-min 1 t:sg13g2_slgcp_1

@@ -40,6 +40,20 @@ what = "unread_input"
 names = ["cfg_wdata[3]", "cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
 reason = "no register uses these write-data bits: STEP takes bits 2:0, 11:8 and 31:16, CONTROL bits 1:0 (the register map in the interface document)"
 
+# Synthesis ties off flops whose next state is constant and keeps one flop of
+# two with equal next states. The comparison with the RTL pairs neither kind
+# when the constant is 1 or follows from a tied-off 1.
+[[retimed]]
+registers = ["u_filter_bank.read_coefficient[0][8]", "u_filter_bank.partial[0][38]", "u_filter_bank.partial[0][118]",
+  "u_cross_lane.u_cordic.vector[17]", "u_cross_lane.u_cordic.vector[66]", "u_cross_lane.u_cordic.vector[122]",
+  "u_cross_lane.u_cordic.vector[126]", "u_cross_lane.u_cordic.vector[130]", "u_cross_lane.u_cordic.vector[131]",
+  "u_cross_lane.u_cordic.vector[180]", "u_cross_lane.u_cordic.vector[185]", "u_cross_lane.u_cordic.vector[240]",
+  "u_cross_lane.u_cordic.vector[300]", "u_cross_lane.u_cordic.vector[360]", "u_cross_lane.u_cordic.vector[420]",
+  "u_cross_lane.u_cordic.vector[480]", "u_cross_lane.u_cordic.vector[540]", "u_cross_lane.u_cordic.vector[600]",
+  "u_cross_lane.u_cordic.vector[660]", "u_cross_lane.u_cordic.vector[720]", "u_cross_lane.u_cordic.vector[780]",
+  "u_cross_lane.u_cordic.vector[840]"]
+reason = "synthesis replaces these flops without reset by constants or merges them with an equal flop: coefficient bit 8 is 1 at every tap at TAPS = 8, coefficient nibble 2 (1, 5 or 7) keeps bits 18 and 19 of its partial products equal, and the arctangent constants fix the low angle bits of the CORDIC stages"
+
 # asynchronous inputs and crossings
 [[crossing]]
 scheme = "reset"
