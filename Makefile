@@ -4,6 +4,8 @@ PYTHON ?= python3
 TAPS ?= 8
 THREADS ?= 4
 SIGNOFF ?= signoff
+# --record renews runs/signoff.csv, --release judges a release
+SIGNOFF_FLAGS ?=
 
 export TAPS THREADS
 
@@ -48,7 +50,7 @@ gds:
 
 signoff: gds
 	status=0; \
-	$(SIGNOFF) run signoff/aoa.toml --out build/signoff/aoa -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/aoa.toml $(SIGNOFF_FLAGS) --out build/signoff/aoa -j $(THREADS) || status=1; \
 	$(MAKE) check-scan SCAN_NETLIST=build/flow/final.odb SCAN_CHAINS=build/flow/scan_chains.tsv || status=1; \
 	$(MAKE) check-reset-x NETLIST=build/signoff/aoa/layout/final.v || status=1; \
 	$(MAKE) check-topmetal2 LAYOUTS=build/flow/final.gds || status=1; \
