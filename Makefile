@@ -9,7 +9,7 @@ SIGNOFF_FLAGS ?=
 
 export TAPS THREADS
 
-.PHONY: all model cases formal bench mutants place early check-floorplan gds signoff ci clean
+.PHONY: all model cases formal bench mutants place early check-floorplan gds signoff views ci clean
 
 all: place
 
@@ -56,6 +56,11 @@ signoff: gds
 	$(MAKE) check-topmetal2 LAYOUTS=build/flow/final.gds || status=1; \
 	$(MAKE) measure-layout MEASURE_ODB=build/flow/final.odb || status=1; \
 	exit $$status
+
+# hand-off views of the final layout (GDS, LEF, netlist and scan chains,
+# Liberty and SPEF at both corners, SDC by mode) into build/views
+views:
+	$(MAKE) -C views THREADS=$(THREADS)
 
 include scripts/checks.mk
 
