@@ -4,7 +4,7 @@ Espinho-AOA floorplan
 Espinho-AOA is one flat block with six SRAM macros and about 36,700
 synthesized cells. Four two-port macros stand in two strips along the north
 and south core edges, the two single-port macros of the angle store stand as
-a facing pair at the east end, north of the bus corridor, and the 257-bit
+a facing pair at the east end, south of the bus corridor, and the 257-bit
 imaging bus crosses the middle of the center band in a corridor of its own. The flow in ``flow/``
 builds this floorplan from the synthesized netlist, and
 ``scripts/check_floorplan.tcl`` holds the placed design to it. All sizes and
@@ -56,8 +56,8 @@ u_filter_bank.u_hist0.u_sram     2P 256x32  R0      north strip, flush with the 
 u_band_ring.u_ring_even.u_sram   2P 256x32  R0      north strip, 10 um east of u_hist0
 u_filter_bank.u_hist1.u_sram     2P 256x32  MX      south strip, under u_hist0
 u_band_ring.u_ring_odd.u_sram    2P 256x32  MX      south strip, under u_ring_even
-u_angle_store.u_state1.u_sram    1P 256x32  MX      flush with the east edge, one halo above the corridor
-u_angle_store.u_state0.u_sram    1P 256x32  R0      flush with the east edge, facing u_state1 across 100 um
+u_angle_store.u_state1.u_sram    1P 256x32  MX      south-east corner, flush with the south and east edges
+u_angle_store.u_state0.u_sram    1P 256x32  R0      flush with the east edge, one halo below the corridor
 ===============================  =========  ======  ======================================================
 
 Every macro has its pins on one long edge, which faces the logic: south in R0
@@ -82,21 +82,23 @@ first floorplan, so the strip channel is 10 um and the ring macros end at
 x = 1,425.74 um, west of the pair's halo (x = 1,428.56 um). No part of the
 pair stands in front of a ring macro's pin edge.
 
-The pair stands north of the corridor, flush with the east edge.
-``u_state1`` has its back edge one halo above the corridor, so behind it is
-only the corridor and the bus's stage-2 region, and ``u_state0`` faces it
-across a channel of 100 um between the halos (y = 918.8 to 1,018.8 um),
-about 42,700 um2 against about 6,000 um2 of angle store cells and the two
-pin-edge bands. Behind ``u_state0`` a strip of 90 um up to the north edge
-takes the register file under the north-edge pins, which has no connection
-to the angle store macros.
+The pair stands south of the corridor, flush with the east edge.
+``u_state1`` sits in the south-east corner, so nothing stands behind it, and
+``u_state0`` sits with its back edge one halo below the corridor, so behind
+it is only the corridor and the bus's stage-2 region, where no logic of the
+angle store belongs. The channel between them is 201 um high (y = 140.1 to
+341.3 um at the halos) and 427 um wide, about 86,000 um2. The angle store
+has 261 flops and about 23,000 um2 of cells, and the channel also takes
+part of the divider and the fit loop, which write and seed the store.
 
-The issue logic, the fit loop and the divider, which count, seed and write
-the store, sit north of the corridor with the scaler. A first try of this
-floorplan put the pair in the south-east corner (run p09-a): every path
-between the issue logic and the store's occupancy counter then crossed the
-corridor, and placement read -1.08 ns on it, against -0.32 ns worst in
-run r08-d.
+The pair cannot stand north of the corridor. The register port, the clocks
+and the test ports must be on the north edge, and east of the north strip
+that edge lies right above the pair. A pair there walls in the strip behind
+its upper macro: its only ways out are the 12.8 um gap between
+``u_ring_even`` and the pair and the strip channel, because Metal2 and
+Metal4 cannot cross a macro. A placement of that floorplan (run p09-b)
+overflowed global routing on 1,491 gcell edges, nearly all over
+``u_state0`` and ``u_ring_even``, on the register port's nets.
 
 In the first floorplan the pair stood north and south of the corridor, pins
 facing it. Their pin edges then faced the corridor's 50% blockage, so the
@@ -111,35 +113,41 @@ Pin-edge bands and pin distances
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In front of every macro's halo, a band of 30 um along the whole pin edge
-holds the registers and hold delay cells of its pins. A 2P macro has about
-90 such registers and, at a clock lead of about 1.0 ns (DR-10), up to one
-delay cell for each input, so about 7,700 um2 over 703 um of edge, which is
-11 um of depth when full and 18 um at 60% density. No other macro, halo,
-blockage or region may reach into a band. There is no partial blockage at
-a pin edge any more, since such a band stops exactly the cells that the
-pins need, and legalization finds room for the delay cells at 55 to 60%
-utilization.
+holds the registers, pin buffers and hold delay cells of its pins. A 2P
+macro has about 90 such registers and, at a clock lead of about 1.0 ns
+(DR-10), up to one delay cell for each input, so about 7,700 um2 over
+703 um of edge, which is 11 um of depth when full and 18 um at 60%
+density. No other macro, halo, blockage or region may reach into a band.
+There is no partial blockage at a pin edge any more, since such a band
+stops exactly the cells that the pins need, and legalization finds room for
+the delay cells at 55 to 60% utilization.
 
 Several registers of the RTL serve two macros: the history address and
 input word (``u_filter_bank.port_address``, ``input_word``) go to both
 ``u_hist0`` and ``u_hist1``, the ring write data, write address and read
 addresses (``u_band_ring.write_data``, ``write_slot``,
 ``read_address_odd``) to both ring macros, and the record register to both
-state macros. The strips stand 963 um apart, so such a register stands in
-the middle and its nets reach each macro through buffers. The bound on the
-distance between a pin and its nearest cell follows from the slew limit of
-the SRAM inputs (0.595 ns at the slow corner). Design repair holds slew to
-that limit less its 30% margin, 0.417 ns, which a drive-1 cell
-(``sg13g2_sdfrbp_1``) reaches at 65 fF. At the flow's 0.173 fF/um, scaled
-by 1.12 at the slow corner, that is 300 um of wire beside a 5 fF pin.
-Every SRAM signal pin but the clocks must have the cell that drives it, or
-the farthest cell that it drives, within 300 um (Manhattan distance from
-pin to pin). Design repair buffers every wire from 270 um on
-(``max_wire_length``), which leaves 30 um for legalization and the offset
-of a pin within its cell (with repair at 300 um, one pin of ``u_hist0`` was
-302.7 um from its buffer in run p09-b). In run r08-d (placed database) the worst pins were 412 to
-718 um from their cells, and the first floorplan misses the check on every
-macro.
+state macros. The strips stand 963 um apart, so such a register stands
+between them and cannot be at both pin edges. After global placement, every
+SRAM signal pin (clocks and tied pins aside) whose driver, or farthest
+receiver, stands more than 150 um away gets a buffer of its own right in
+front of it (``sg13g2_buf_2`` for an input, ``sg13g2_buf_4`` for an output,
+which then drives all the receivers). Design repair then buffers the long
+nets behind those buffers for slew and load as usual.
+
+The bound that the check holds every pin to follows from the slew limit of
+the SRAM inputs, 0.595 ns at the slow corner. Design repair holds slew to
+that limit less its 30% margin, 0.417 ns, which a drive-1 flop
+(``sg13g2_sdfrbp_1``) reaches at 65 fF. The heaviest SRAM input is an
+address pin of 14 fF, and the flow's wire estimate is 0.173 fF/um, which
+sign-off's extraction reads 12% higher at the slow corner, 0.194 fF/um. So
+(65 - 14) / 0.194 = 263 um of wire, and every SRAM signal pin but the
+clocks must have the cell that drives it, or the farthest cell that it
+drives, within 260 um (Manhattan distance from pin to pin). The bound only
+says that the floorplan lets a weak cell drive the pin. Slew repair, not the
+bound, holds each pin's slew. In run r08-d (placed database) the worst pins
+were 412 to 718 um from their cells, and the first floorplan misses the
+check on every macro.
 
 Bus corridor
 ------------
@@ -159,11 +167,14 @@ for the 257 wires and their repeaters.
 The floorplan stage places the stage cells itself and fixes them, and then
 turns each region into a hard blockage over its cells, so no other cell
 enters it in global placement. The global placer in this OpenROAD version
-mishandles a fence among macros, and with rows cut at the macros the
-detailed placer's region check takes the region cells of the upper rows for
-misplaced (569 cells in run p09-a) and fixed cells under a blockage for
-cells off the rows, so neither a region nor the blockage is kept after
-global placement. The detailed placer takes a partial blockage for a full
+mishandles a fence among macros. The south halos of ``u_hist1``,
+``u_ring_odd`` and ``u_state1`` meet, so 35 row levels at the south edge
+exist nowhere across the core, and the detailed placer's region check turns
+a height into a row index by division and back through the rows that exist.
+Its test box then lies 132 um (35 rows) too high, and every region cell
+above y = 644 um fails (569 cells in run p09-a). It also takes fixed cells
+under a blockage for cells off the rows, so neither a region nor the
+blockage is kept after global placement. The detailed placer takes a partial blockage for a full
 one, so the partial blockage of the corridor, which only steers the global
 placer, is removed before legalization as well. Repair and clock buffers
 that later stages add may then stand among the stage cells.
@@ -231,7 +242,7 @@ check-floorplan``) and fails on any of:
 * another macro, halo, blockage or region in a macro's pin-edge band (the
   blockages as the floorplan drew them, before placement drops the partial
   ones),
-* an SRAM signal pin, clocks aside, farther than 300 um from the cell that
+* an SRAM signal pin, clocks aside, farther than 260 um from the cell that
   drives it or from the farthest cell that it drives (the figure is printed
   for each macro),
 * a bus stage cell outside its stage area, or a stage area without its hard

@@ -61,6 +61,75 @@ proc setup_timing {} {
   set_false_path -setup -to [get_pins -quiet */SCD]
 }
 
+# Each SRAM signal pin, clocks aside, whose driver or farthest receiver
+# stands more than limit um away gets a buffer of its own, placed in front of
+# the pin outside the halo: an input pin a buffer that drives it alone, an
+# output pin one that drives all its receivers. Tied pins are left alone.
+# Returns the count.
+proc buffer_far_sram_pins {limit} {
+  global macro_halo sram_clock_pins sram_input_buffer sram_output_buffer tie_low tie_high
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pins_south [expr {[$inst getOrient] in {R0 MY}}]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      set net [$iterm getNet]
+      if {[$mterm getSigType] in {POWER GROUND} || [$mterm getName] in $sram_clock_pins || $net eq "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set cells {}
+      set far 0
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] isBlock]} {
+          continue
+        }
+        if {[$iterm isInputSignal] != [$other isOutputSignal]} {
+          continue
+        }
+        # a tie cell is placed beside its pins already
+        if {[[[$other getInst] getMaster] getName] in [list [lindex $tie_low 0] [lindex $tie_high 0]]} {
+          set cells {}
+          break
+        }
+        lappend cells $other
+        lassign [$other getAvgXY] found x y
+        set far [expr {max($far, abs($x - $pin_x) + abs($y - $pin_y))}]
+      }
+      if {![llength $cells] || [um $far] <= $limit} {
+        continue
+      }
+      set master [$db findMaster [expr {[$iterm isInputSignal] ? $sram_input_buffer : $sram_output_buffer}]]
+      set name sram_pin_buffer_[incr added]
+      set buffer [odb::dbInst_create $block $master $name]
+      set new_net [odb::dbNet_create $block ${name}_net]
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $new_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $new_net
+      } else {
+        foreach other $cells {
+          $other disconnect
+          $other connect $new_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $new_net
+      }
+      set gap [ord::microns_to_dbu [expr {$macro_halo + 2.0}]]
+      set y [expr {$pins_south ? $pin_y - $gap - [$master getHeight] : $pin_y + $gap}]
+      $buffer setLocation [expr {$pin_x - [$master getWidth] / 2}] $y
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  return $added
+}
+
 # The bus stage areas at the corridor's ends, in database units
 proc bus_stage_areas {} {
   global corridor_height stage_width row_height

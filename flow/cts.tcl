@@ -284,7 +284,7 @@ write_slack_summary $summary
 
 # repair at both corners
 set start [clock seconds]
-repair_design -max_wire_length $max_wire_length -match_cell_footprint
+repair_design -match_cell_footprint
 repair_timing -setup -setup_margin $setup_margin -max_iterations $setup_repair_iterations -match_cell_footprint -verbose
 set removed [remove_rebuffer_chains $rebuffer_chain_length]
 puts "rebuffer chains removed: [llength $removed] cells"

@@ -155,14 +155,14 @@ foreach {pattern master row orient} $macros {
       dict set strip_x $row [expr {[dict get $strip_x $row] + $width + $strip_channel}]
       dict lappend strips $row $inst
     }
-    above {
-      # flush with the east edge, back edge one halo above the corridor
-      set above_top [expr {$corridor_top + $macro_halo + $height}]
-      place_at $inst [expr {$core_right - $width}] [expr {$corridor_top + $macro_halo}] $orient
+    corner {
+      # flush with the south and east edges, in line with the south strip
+      place_at $inst [expr {$core_right - $width}] $core_bottom $orient
+      set corner_top [expr {$core_bottom + $height}]
     }
     facing {
-      # flush with the east edge, pin edge a channel and two halos above the other
-      set facing_bottom [expr {$above_top + 2 * $macro_halo + $state_channel}]
+      # flush with the east edge, back edge one halo below the corridor
+      set facing_bottom [expr {$corridor_bottom - $macro_halo - $height}]
       place_at $inst [expr {$core_right - $width}] $facing_bottom $orient
     }
   }
@@ -280,7 +280,7 @@ set strip_end [expr {[um [[$east getBBox] xMax]] + $macro_halo + 10.0}]
 set segments [dict create \
   stave [list [expr {$corridor_top + 10}] [expr {$corridor_top + 130}]] \
   bus_in [list [expr {$corridor_bottom + 5}] [expr {$corridor_top - 5}]] \
-  angle [list [expr {$above_top + $macro_halo + 10}] [expr {$facing_bottom - $macro_halo - 10}]] \
+  angle [list [expr {$corner_top + $macro_halo + 10}] [expr {$facing_bottom - $macro_halo - 10}]] \
   bus_out [list [expr {$corridor_bottom + 5}] [expr {$corridor_top - 5}]] \
   clock [list [expr {$channel_middle - 1}] [expr {$channel_middle + 1}]] \
   control [list $strip_end [expr {$core_right - 10}]]]

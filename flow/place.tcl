@@ -38,10 +38,13 @@ foreach blockage [$block getBlockages] {
 }
 puts "partial and stage blockages removed: $removed"
 
+# SRAM pin buffers
+puts "SRAM pin buffers: [buffer_far_sram_pins $sram_pin_buffer_distance]"
+
 # repair and legalization
 estimate_parasitics -placement
 set start [clock seconds]
-repair_design -max_wire_length $max_wire_length -match_cell_footprint
+repair_design -match_cell_footprint
 puts "repair_design: [expr {[clock seconds] - $start}] s"
 detailed_placement
 check_placement -verbose -report_file_name $reports/check_placement.rpt

@@ -107,10 +107,10 @@ write_slack_summary $summary
 # repair at global route, only where timing, slew or load misses
 if {[misses]} {
   set start [clock seconds]
-  repair_design -max_wire_length $max_wire_length -match_cell_footprint
+  repair_design -match_cell_footprint
   repair_timing -setup -setup_margin $setup_margin -max_iterations $setup_repair_iterations -match_cell_footprint
   repair_timing -hold -hold_margin $route_hold_margin -match_cell_footprint
-  repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
   # Global routing takes under a minute here, so it runs again in full
   # rather than incrementally, which left overflow after the hold buffers.
   detailed_placement

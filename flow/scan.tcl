@@ -319,7 +319,7 @@ close $summary
 
 # The port nets of the chains are long, so they get buffered here.
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length -match_cell_footprint
+repair_design -match_cell_footprint
 detailed_placement
 check_placement -verbose -report_file_name $reports/scan_check_placement.rpt
 

@@ -66,29 +66,29 @@ set corridor_density 50
 # Registers and hold delay cells of an SRAM pin stand in this band in front
 # of the halo, which no other macro, halo or blockage may reach.
 set pin_edge_depth 30.0
-# A drive-1 cell reaches the SRAM input slew limit less the slew margin
-# (0.417 ns at the slow corner) at 65 fF, which is 300 um of wire at
-# 0.194 fF/um, so every SRAM pin must have its driver or receiver within
-# sram_pin_distance. Repair buffers wires from 270 um on, which leaves 30 um
-# for legalization and pin offsets (repair at 300 um left one pin at 302.7
-# um in run p09-b).
-set sram_pin_distance 300.0
-set max_wire_length 270.0
+# Every SRAM signal pin must have its driver or receiver within
+# sram_pin_distance (derived in the floorplan document from the slew limit
+# and the heaviest pin). A pin whose cell stands farther than
+# sram_pin_buffer_distance after global placement gets a buffer of its own
+# in front of it.
+set sram_pin_distance 260.0
+set sram_pin_buffer_distance 150.0
+set sram_input_buffer sg13g2_buf_2
+set sram_output_buffer sg13g2_buf_4
 
 # macros, found by master and instance name
 # name pattern, master, place, orientation
-# The angle store pair stands at the east end north of the bus corridor,
-# flush with the east edge: u_state1 with its back one halo above the
-# corridor, u_state0 above it, pin edges facing across a channel.
+# The angle store pair stands at the east end south of the bus corridor,
+# flush with the east edge: u_state1 in the south-east corner, u_state0 with
+# its back one halo below the corridor, pin edges facing across a channel.
 set macros {
   u_filter_bank.u_hist0.u_sram    RM_IHPSG13_2P_256x32_c2_bm_bist north R0
   u_band_ring.u_ring_even.u_sram  RM_IHPSG13_2P_256x32_c2_bm_bist north R0
   u_filter_bank.u_hist1.u_sram    RM_IHPSG13_2P_256x32_c2_bm_bist south MX
   u_band_ring.u_ring_odd.u_sram   RM_IHPSG13_2P_256x32_c2_bm_bist south MX
-  u_angle_store.u_state1.u_sram   RM_IHPSG13_1P_256x32_c2_bm_bist above MX
+  u_angle_store.u_state1.u_sram   RM_IHPSG13_1P_256x32_c2_bm_bist corner MX
   u_angle_store.u_state0.u_sram   RM_IHPSG13_1P_256x32_c2_bm_bist facing R0
 }
-set state_channel 100.0
 
 # bus stage registers, by instance name
 set bus_stage_first {u_bus_pipe.stage_* u_bus_pipe.u_cg_first.*}

@@ -102,7 +102,11 @@ foreach {pattern master row orient} $macros {
     miss "macro [$inst getName] is [$inst getOrient], not $orient"
   }
   switch $row {
-    above -
+    corner {
+      if {abs($y1 - $core_bottom) > $tolerance || abs($x2 - $core_right) > $tolerance} {
+        miss "macro [$inst getName] is not in the south-east corner of the core"
+      }
+    }
     facing {
       if {abs($x2 - $core_right) > $tolerance} {
         miss "macro [$inst getName] is not flush with the east core edge"
