@@ -76,3 +76,50 @@ of commit 3149191) and its whole sign-off run (``runs/route-closure.rst``):
 * DR-11: the bus ports meet their budgets, and the port registers of
   clk_dsp lie within 0.120 ns of their mean clock arrival (sign-off
   clocks).
+
+Review of the east-end floorplan
+--------------------------------
+
+The move of the angle store pair (``doc/floorplan.rst``, Angle store) was
+read against the requirements by a reviewer with no part in it, on two
+placements of their own, before the full run. The faults that they showed:
+
+========  ===========================================  ========  ==========================================  ==========================================
+Id        Failing case                                 Severity  Fix                                         Covered by
+========  ===========================================  ========  ==========================================  ==========================================
+R3-1      The pair north of the corridor walls in the  high      The pair stands south of the corridor,      Global route of run r09-a
+          strip behind ``u_state0`` under the north-             ``u_state1`` in the south-east corner
+          edge pins: 1,491 global-route overflows,
+          nearly all over ``u_state0`` and
+          ``u_ring_even``, on register-port nets
+R3-2      With the pair in the south-east corner, 35   high      No region after global placement; the       Placements p09-c and r09-a pass
+          row levels at the south edge exist nowhere,            stage cells are placed and fixed by the     ``check_placement``
+          and the detailed placer's region check                 floorplan stage, under a hard blockage
+          fails 569 stage cells above y = 644 um                 for global placement only
+R3-3      Repair at 300 um, the check's own bound,     medium    No global wire limit; a buffer in front     ``make check-floorplan`` on p09-c
+          leaves ``u_hist0`` pins 302.7 to 305.6 um              of every SRAM pin whose cell is over        (128 to 150 um) and on run r09-a
+          from their buffers                                     150 um away; bound 260 um
+R3-4      The issue logic to the store's occupancy     medium    None in the floorplan: the pair cannot      Setup after the tree and at sign-off,
+          counter crosses the corridor: -0.135 ns                stand north (R3-1); repair in the tree      run r09-a
+          in the review's placement, -0.742 ns in                stage
+          p09-c
+R3-5      ``max_wire_length`` of 300 um on every net   medium    Removed; pin buffers only at SRAM pins      Placement p09-c: 373 pin buffers,
+          adds 2,051 buffers on 1,090 nets and 0.70                                                          42,197 cells
+          ns of repeaters on one path
+R3-6      The angle store is about 23,000 um2 (261     medium    Figure corrected                            \-
+          flops), not the 6,000 um2 stated
+R3-7      The bound assumed a 5 fF pin; address pins   low       Bound from the 14 fF pin, 260 um; slew      ``make check-floorplan``; electrical
+          are 11 to 14 fF, so 263 um, and a                      repair, not the bound, holds each pin's     check at sign-off, run r09-a
+          ``sg13g2_nor2b_1`` reaches the slew target             slew
+          at 32 fF
+========  ===========================================  ========  ==========================================  ==========================================
+
+Cases that passed in the review: no macro, halo, blockage or region in any
+pin-edge band; the 10 um strip channel leaves about 20 free Metal4 tracks
+for ``clk_dsp``; the south-east channel routed without overflow (47.8% of
+Metal2, 48.7% of Metal3) with 45.9% of it filled; hold at the SRAM inputs
+before the tree needs at most 0.448 ns at the slow corner, inside the
+1.0 ns clock lead; the seed path and the fit loop gained slack (+2.335 and
++0.936 ns at placement, against +1.583 and +0.343 ns in run r08-d). Not
+checked in the review: the clock tree, hold after it, detailed routing, IR
+drop, scan and sign-off.
