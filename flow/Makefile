@@ -18,6 +18,8 @@ export FLOW_DIR FLOW_BUILD TAPS THREADS RTL_FILES ROOT OPENROAD KLAYOUT PYTHON_E
 
 SETTINGS := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/common.tcl
 SDC := $(ROOT)/constraints/aoa_func.sdc /opt/signoff/sdc.tcl
+# what the sign-off view of the route and ECO stages reads besides
+SIGNOFF_TIMING := $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/signoff_timing.tcl $(ROOT)/constraints/aoa_shift.sdc
 
 # A stage reruns when the hash of its inputs' content and settings changes.
 # The hash file is rewritten only then, so dates of unchanged inputs don't count.
@@ -100,7 +102,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.hash
 
 # global and detailed routing, antennas and fill
 $(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/cts.odb FORCE
-	$(call hash,$< $(FLOW_DIR)/route.tcl $(FLOW_DIR)/reports.tcl $(SETTINGS) $(SDC))
+	$(call hash,$< $(FLOW_DIR)/route.tcl $(FLOW_DIR)/reports.tcl $(SIGNOFF_TIMING) $(SETTINGS) $(SDC))
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.hash
 	$(call run,route,$(OPENROAD) -exit -no_init $(FLOW_DIR)/route.tcl)
@@ -108,7 +110,7 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.hash
 # timing ECO on extracted parasitics, a scripted stage that always writes the
 # final database, repaired or as routed
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/route.odb FORCE
-	$(call hash,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/reports.tcl $(SETTINGS) $(SDC))
+	$(call hash,$< $(FLOW_DIR)/eco.tcl $(SIGNOFF_TIMING) $(FLOW_DIR)/reports.tcl $(SETTINGS) $(SDC))
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.hash
 	$(call run,eco,$(OPENROAD) -exit -no_init $(FLOW_DIR)/eco.tcl)

@@ -2,9 +2,9 @@
 # DEF and netlist, repaired where extracted timing, slew or load misses
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/signoff_timing.tcl
 read_stage route
 set ::clock_tree_built 1
-setup_timing
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
@@ -18,26 +18,27 @@ foreach {layer adjustment} $layer_adjustments {
 # come from a session of its own on the written stage, scaled for each
 # corner as sign-off scales them.
 proc read_parasitics {stage} {
-  global build
-  set ::env(STAGE) $stage
-  foreach scene {slow fast} {
-    set ::env(SPEF_$scene) $build/eco_$scene.spef
+  set spefs [signoff_parasitics $stage]
+  dict for {corner spef} $spefs {
+    read_spef -corner $corner $spef
   }
-  exec $::env(OPENROAD) -exit -no_init $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
-  foreach scene {slow fast} {
-    read_spef -corner $scene $build/eco_$scene.spef
-  }
+  return $spefs
 }
 
-# a miss: negative setup or hold slack, or a slew or load over its limit;
-# the repair then works to the margins
-proc misses {} {
-  set setup 1e9
-  set hold 1e9
-  foreach scene {slow fast} {
-    set setup [expr {min($setup, [sta::worst_slack -scene $scene -max])}]
-    set hold [expr {min($hold, [sta::worst_slack -scene $scene -min])}]
-  }
+# The SDC sets the port budgets against the register nearest the mean clock
+# arrival, which is picked as sign-off picks it only on extracted wires, so
+# the parasitics go in ahead of the constraints. Each round reads them again.
+read_parasitics route
+setup_timing
+
+# Summaries of the repair's own view and of sign-off's, which alone decides
+# a miss: negative setup or hold slack, or a slew or load over its limit.
+# The repair then works to the margins.
+proc summarize {stage spefs} {
+  global summary
+  write_slack_summary $summary
+  lassign [write_signoff_summary $summary $stage $spefs] setup hold
+  puts $summary "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
   return [expr {$setup < 0.0 || $hold < 0.0 ||
     [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
 }
@@ -58,11 +59,9 @@ fconfigure $summary -buffering line
 set eco_rounds 2
 set stage route
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  read_parasitics $stage
+  set spefs [read_parasitics $stage]
   puts $summary "before round $round"
-  write_slack_summary $summary
-  puts $summary "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
-  if {![misses]} {
+  if {![summarize $stage $spefs]} {
     puts $summary "no violation"
     break
   }
@@ -177,9 +176,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 
 write_final
-read_parasitics final
+set spefs [read_parasitics final]
 puts $summary "final"
-write_slack_summary $summary
-puts $summary "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+summarize final $spefs
 close $summary
 puts [read [set channel [open $reports/eco_summary.txt]]][close $channel]

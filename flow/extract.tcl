@@ -1,14 +1,15 @@
-# Parasitics of a stage's database (STAGE) in a session of its own, one SPEF
-# file for each corner: SPEF_slow with the wire capacitance of the kit's
-# nominal rules times 1.12, SPEF_fast times 0.88, as sign-off takes them.
+# Parasitics of a stage's database (STAGE) in a session of its own, extracted and scaled as sign-off does
 source $::env(FLOW_DIR)/common.tcl
-set rc_scale(slow) 1.12
-set rc_scale(fast) 0.88
-read_stage $::env(STAGE)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-# adjust_rc scales the extracted values, not the last adjusted ones.
-foreach scene {slow fast} {
-  adjust_rc -cc_factor $rc_scale($scene) -gndc_factor $rc_scale($scene)
-  write_spef $::env(SPEF_$scene)
+source $::env(FLOW_DIR)/signoff_timing.tcl
+set stage $::env(STAGE)
+read_db $build/$stage.odb
+extract_nominal $build/$stage.spef
+
+# A corner goes to SPEF_<corner> where that is set, else beside the stage.
+foreach corner $corners {
+  set spef $build/${stage}_$corner.spef
+  if {[info exists ::env(SPEF_$corner)]} {
+    set spef $::env(SPEF_$corner)
+  }
+  scale_spef $build/$stage.spef $spef [lindex [dict get $signoff_corners $corner] 2]
 }

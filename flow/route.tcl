@@ -1,6 +1,7 @@
 # Routing of aoa_top: global route, repair, antennas, fill and detailed route, written as the stage route
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/signoff_timing.tcl
 read_stage cts
 set ::clock_tree_built 1
 setup_timing
@@ -183,7 +184,6 @@ foreach inst [$block getInsts] {
 }
 puts $summary "antenna diodes: $diodes"
 
-# The database is written before extraction, which drops the router's patches.
 if {$violations} {
   close $summary
   write_db $build/route_failed.odb
@@ -192,15 +192,15 @@ if {$violations} {
 write_stage route
 report_wire_length -summary
 
-# timing on extracted parasitics, the same for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/route.spef
-foreach scene {slow fast} {
-  read_spef -corner $scene $build/route.spef
+# timing on the written stage's parasitics, extracted and scaled for each
+# corner as sign-off does, in the flow's view and in sign-off's
+set spefs [signoff_parasitics route]
+dict for {corner spef} $spefs {
+  read_spef -corner $corner $spef
 }
 puts $summary "after detailed route, extracted"
 write_slack_summary $summary
+write_signoff_summary $summary route $spefs
 puts $summary "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count], fanout violations [sta::max_fanout_violation_count] (antenna diodes count as loads)"
 write_clock_summary $summary
 close $summary
