@@ -415,6 +415,21 @@ def stave_errors():
     staves = marked(sample_staves([3, 4]) + block(2), first, CHECKPOINT)
     staves += marked(block(1), None, CHECKPOINT | ERROR_EXPECTED)
     case.segment(staves)
+
+    # A wrong index as the last transfer before the link pauses, so that the framer feeds the
+    # zero samples with its buffer empty. The link stays idle until the sample has left.
+    staves = marked(block(2), first, 0)
+    staves += marked(sample_staves(list(range(8)) + [25]), None, CHECKPOINT)
+    staves += marked(sample_staves([9, 10]) + block(1), None, CHECKPOINT | ERROR_EXPECTED)
+    case.segment(staves)
+
+    # A wrong index at the line rate, so that the buffer runs empty behind it and the next
+    # range sample's stave 0 arrives while the zeros are still fed. The first chunk of a
+    # segment goes at the line rate.
+    for error in ([7], [20]):
+        staves = marked(block(2) + sample_staves(list(range(8)) + error) + block(2), first, 0)
+        staves += marked(block(1), None, CHECKPOINT | ERROR_EXPECTED)
+        case.segment(staves)
     case.write()
 
 
@@ -625,8 +640,76 @@ def extremes():
             sample[stave] = tone(0, 46000, 0.1 - 1.5 * stave * sine, 0)
         walk.append(sample)
     staves += good(walk, seeded)
+
+    # The seeded start of baseline 0 at and next to a midpoint of its step 0. A steady echo on
+    # staves 0 and 1 settles the seed under the seeded table, and the next sample runs under a
+    # table whose step-0 ratio puts the midpoint where the search asks: one above the start,
+    # at it, or one below. The step must pick t = -1 only while the start lies below m_lo, and
+    # t = +1 only while it lies above m_hi. The echo moves between trials in small steps, so
+    # that the estimate keeps its turn.
+    def steady(sine):
+        sample = [(0, 0)] * model.STAVES
+        for stave in (0, 1):
+            sample[stave] = tone(0, 46000, 0.1 - 1.5 * stave * sine, 0)
+        return sample
+
+    base = replay(case, staves)
+    level = sine
+    for target, side, offset in ((0.19, 'high', 1), (0.23, 'high', 0), (-0.21, 'low', -1), (-0.17, 'low', 0)):
+        for step in range(100):
+            aim = target + 0.0005 * step
+            count = int(math.ceil(abs(aim - level) / 0.02))
+            samples = [steady(level + (aim - level) * k / count) for k in range(1, count + 1)]
+            samples += [steady(aim)] * (TAPS + 2)
+            block = copy.deepcopy(base)
+            for sample in samples:
+                block.range_sample(sample, case.tables[seeded])
+            found = midpoint_ratio(block, samples[-1], side, offset)
+            if found:
+                break
+        assert found, f"no step-0 ratio puts the seeded start at {offset} from m_{side}"
+        ratio, choice = found
+        edge_table = case.table([(0, ratio, 0)] + [(band, 0x8000, 15) for band in (1, 7, 2, 6, 3, 5, 4)])
+        staves += good(samples, seeded) + good(samples[-1:], edge_table)
+        block.range_sample(samples[-1], case.tables[edge_table])
+        assert block.trace[0].accepted and block.trace[0].choice == choice, \
+            f"step 0 of baseline 0 chose {block.trace[0].choice}, expected {choice}"
+        base = block
+        level = aim
     case.segment(staves)
     case.write()
+
+
+def replay(case, staves):
+    """The model after the stave transfers of one segment, as CaseFile.segment runs them."""
+    block = model.Block(TAPS)
+    current = None
+    for index, i, q, mark, _ in staves:
+        if mark is not None:
+            current = mark
+        for closed in block.accept(index, i, q):
+            block.range_sample(closed, case.tables[current])
+    return block
+
+
+def midpoint_ratio(block, sample, side, offset):
+    """Step-0 ratio that puts the seeded start of baseline 0 at offset from a midpoint of the
+    next sample's step 0 (start - midpoint = offset), and the candidate the step must pick, or
+    None when no ratio does."""
+    start = model.seed_start(block.seed, block.seed_valid)
+    trial = copy.deepcopy(block)
+    trial.range_sample(sample, [model.Step(0, 0x8000, 0)] * model.STEPS)
+    zi, zq = model.cross_product(trial.bands[0][0], trial.bands[1][0])
+    x0, y0, weight = model.normalize(zi, zq)
+    phase = model.cordic(x0, y0)
+    for ratio in range(1, 1 << 16):
+        scaled = model.scale(phase, weight, ratio)
+        midpoint = scaled.mid_low if side == 'low' else scaled.mid_high
+        if start - midpoint == offset:
+            if side == 'low':
+                return ratio, -1 if offset < 0 else 0
+            return ratio, 1 if offset > 0 else 0
+    return None
 
 
 RUNS = [workload, top_rate, backpressure, commit_phase, stave_errors, echo_free, reset_dsp, reset_cfg,

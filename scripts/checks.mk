@@ -5,7 +5,7 @@ LAYOUTS ?= build/flow/final.gds
 TAPS_RUNS ?= workload top_rate echo_free reset_dsp
 
 .PHONY: checks check-reset-x check-reset-x-rtl check-reset-x-netlist check-taps check-taps16 check-taps24 \
-        check-topmetal2 check-faults measure-layout
+        check-topmetal2 check-faults check-monitor-fault measure-layout
 
 checks: check-reset-x check-taps check-topmetal2 check-faults
 
@@ -46,7 +46,7 @@ build/checks/faults/topmetal2_box.gds:
 	$(CHECKS_PYTHON) -c "import klayout.db as db; layout = db.Layout(); top = layout.create_cell('fault'); \
 	  top.shapes(layout.layer(134, 0)).insert(db.Box(0, 0, 2000, 2000)); layout.write('$@')"
 
-check-faults: build/checks/faults/topmetal2_box.gds
+check-faults: build/checks/faults/topmetal2_box.gds check-monitor-fault
 	$(CHECKS_PYTHON) scripts/cut_reset.py $(NETLIST) '\u_angle_store.angle_valid_reg' build/checks/faults/angle_valid_unreset.v
 	scripts/check_reset_x.sh build/checks/faults/angle_valid_unreset.v build/checks/faults > build/checks/faults/reset_x.log 2>&1 || true
 	grep -q 'XCHECK angle_valid unknown' build/checks/faults/reset_x.log
@@ -59,6 +59,29 @@ check-faults: build/checks/faults/topmetal2_box.gds
 	$(MAKE) measure-layout MEASURE_ODB=build/flow/place.odb MEASURE_DIR=build/checks/faults/measure > build/checks/faults/measure.log 2>&1 || true
 	grep -q 'FAIL: .* clock pins hang on a clock port without a tree' build/checks/faults/measure.log
 	grep -q 'measure_layout: FAIL' build/checks/faults/measure.log
+
+# The bench's fit monitor must count the stalls of a band ring that idles one cycle after
+# every baseline. FIT_STALLS cannot see them, so the monitor must also report the mismatch,
+# and no other check of the workload may fail.
+MONITOR_FAULT_DIR := build/checks/faults/monitor
+MONITOR_SOURCES = $(shell $(CHECKS_PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+
+check-monitor-fault:
+	mkdir -p $(MONITOR_FAULT_DIR)
+	patch -s -o - rtl/aoa_band_ring.sv tests/faults/band_ring_idle_cycle.patch > $(MONITOR_FAULT_DIR)/aoa_band_ring.sv
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) --build-jobs $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -DFUNCTIONAL --x-initial unique --x-assign unique \
+	  --top-module aoa_tb --Mdir $(MONITOR_FAULT_DIR)/obj -o bench $(SRAM_MODELS) tests/sg13g2_slgcp_1.sv \
+	  $(patsubst rtl/aoa_band_ring.sv,$(MONITOR_FAULT_DIR)/aoa_band_ring.sv,$(MONITOR_SOURCES)) tb/aoa_tb.sv \
+	  > $(MONITOR_FAULT_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(MONITOR_FAULT_DIR)/build.log; exit 1; }
+	$(MONITOR_FAULT_DIR)/obj/bench +test=workload +period_ns=7.27 > $(MONITOR_FAULT_DIR)/workload.log 2>&1 || true
+	grep 'fit monitor\|^BENCH' $(MONITOR_FAULT_DIR)/workload.log
+	grep -q 'fit monitor: [1-9][0-9]* stall cycles in' $(MONITOR_FAULT_DIR)/workload.log
+	grep -q 'fit monitor: FIT_STALLS reads 0, the monitor counts [1-9]' $(MONITOR_FAULT_DIR)/workload.log
+	grep -q '^BENCH FAIL' $(MONITOR_FAULT_DIR)/workload.log
+	! grep 'MISMATCH' $(MONITOR_FAULT_DIR)/workload.log | grep -v 'fit monitor:'
 
 # scan shift through every chain, on the netlist with the clock tree
 # SCAN_NETLIST may also be an OpenROAD database, whose netlist is written first.
