@@ -83,7 +83,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
-  repair_timing -setup -setup_margin $setup_margin -max_iterations $setup_repair_iterations -match_cell_footprint
+  repair_timing -setup -setup_margin $eco_setup_margin -max_iterations $setup_repair_iterations -match_cell_footprint
   repair_timing -hold -hold_margin $route_hold_margin -match_cell_footprint
 
   # Only new and resized cells move in legalization: the others are locked

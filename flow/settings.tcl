@@ -11,8 +11,11 @@ foreach master $macro_masters {
   lappend macro_lefs $kit_dir/sg13g2_sram/lef/$master.lef
 }
 set corners {slow fast}
-set cell_lib(slow) $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_lib(fast) $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# The standard cells are read from the platform's folder, as at sign-off. The
+# kit's own revision gives every input pin a capacitance range, which cost
+# the fit loop 0.19 ns of setup slack against sign-off (run r08-d).
+set cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach corner $corners {
   set macro_libs($corner) {}
 }
@@ -158,6 +161,12 @@ set sram_clock_lead_tolerance 0.15
 set setup_margin 0.15
 set hold_margin 0.05
 set route_hold_margin 0.08
+# The ECO's repair session reads sign-off's Liberty and parasitics, and its
+# setup slack was within 0.001 ns of sign-off's at every endpoint on run
+# r08-d's final database (runs/timing-correlation.rst). Each round ends with
+# a new extraction, so the margin only covers what rerouting the repaired
+# nets moves before the next round sees it.
+set eco_setup_margin 0.05
 # Slew and load are repaired with a margin at global route, because the
 # extracted wires after detailed routing load the SRAM inputs more.
 set slew_margin 30
