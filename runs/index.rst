@@ -37,7 +37,14 @@ r08-d      8      placement   -0.319       -2.70      -0.164     \-        \-   
 r08-d      8      route       -0.040       -0.04      -0.026     0         0          \-        \-          `route-closure`_
 r08-d/e    8      ECO         -0.171       -0.65      +0.080     0         0          45,311    861,996     `route-closure`_
 r08-d/s    8      sign-off    +0.014       0          +0.100     0         0          45,311    861,996     `route-closure`_
+p09-a      8      placement   -1.084       -10.47     -0.197     \-        \-         43,892    795,237     `floorplan-east`_
+p09-b      8      placement   -0.203       -0.39      -0.215     1,491     \-         43,936    794,941     `floorplan-east`_
+p09-c      8      placement   -0.742       -5.87      -0.197     \-        \-         42,197    770,839     `floorplan-east`_
 =========  =====  ==========  ===========  =========  =========  ========  =========  ========  ==========  ======================================
+
+The flow's timing of run r08-d against sign-off's, endpoint by endpoint, is
+in `timing-correlation`_. The overflow of p09-b comes from a placement of
+that floorplan in its review (`floorplan-east`_).
 
 .. _place-corridor: place-corridor.rst
 .. _prototype-length: prototype-length.rst
@@ -47,3 +54,5 @@ r08-d/s    8      sign-off    +0.014       0          +0.100     0         0    
 .. _signoff-first: signoff-first.rst
 .. _eco-reroute: eco-reroute.rst
 .. _route-closure: route-closure.rst
+.. _floorplan-east: floorplan-east.rst
+.. _timing-correlation: timing-correlation.rst
