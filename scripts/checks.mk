@@ -4,7 +4,7 @@ NETLIST ?= build/flow/synth.v
 LAYOUTS ?= build/flow/final.gds
 TAPS_RUNS ?= workload top_rate echo_free reset_dsp
 
-.PHONY: checks check-reset-x check-reset-x-rtl check-reset-x-netlist check-taps check-taps16 check-taps24 \
+.PHONY: fit-loop-report checks check-reset-x check-reset-x-rtl check-reset-x-netlist check-taps check-taps16 check-taps24 \
         check-topmetal2 check-faults check-monitor-fault measure-layout
 
 checks: check-reset-x check-taps check-topmetal2 check-faults
@@ -59,6 +59,9 @@ check-faults: build/checks/faults/topmetal2_box.gds check-monitor-fault
 	$(MAKE) measure-layout MEASURE_ODB=build/flow/place.odb MEASURE_DIR=build/checks/faults/measure > build/checks/faults/measure.log 2>&1 || true
 	grep -q 'FAIL: .* clock pins hang on a clock port without a tree' build/checks/faults/measure.log
 	grep -q 'measure_layout: FAIL' build/checks/faults/measure.log
+	echo 'set_multicycle_path 2 -setup -to [get_pins u_fit_loop.est_loop*_reg/D]' > build/checks/faults/loop_multicycle.sdc
+	$(MAKE) fit-loop-report LOOP_REPORT=build/checks/faults/fit_loop.txt EXTRA_SDC=build/checks/faults/loop_multicycle.sdc || true
+	grep -q 'fit_loop_report: FAIL, 72 loop endpoints' build/checks/faults/fit_loop.log
 
 # The bench's fit monitor must count the stalls of a band ring that idles one cycle after
 # every baseline. FIT_STALLS cannot see them, so the monitor must also report the mismatch,
@@ -82,6 +85,16 @@ check-monitor-fault:
 	grep -q 'fit monitor: FIT_STALLS reads 0, the monitor counts [1-9]' $(MONITOR_FAULT_DIR)/workload.log
 	grep -q '^BENCH FAIL' $(MONITOR_FAULT_DIR)/workload.log
 	! grep 'MISMATCH' $(MONITOR_FAULT_DIR)/workload.log | grep -v 'fit monitor:'
+
+# the fit loop's worst path at the slow corner, timed as sign-off times it on
+# its own parasitics, and a check that no exception reaches the loop
+LOOP_ODB ?= build/flow/final.odb
+LOOP_SPEF ?= build/signoff/aoa/parasitics/slow_1p08V_125C.spef
+LOOP_REPORT ?= build/checks/fit_loop.txt
+fit-loop-report:
+	mkdir -p $(dir $(LOOP_REPORT))
+	FLOW_DIR=$(CURDIR)/flow ROOT=$(CURDIR) LAYOUT_ODB=$(LOOP_ODB) SPEF=$(LOOP_SPEF) REPORT=$(LOOP_REPORT) $(if $(EXTRA_SDC),EXTRA_SDC=$(EXTRA_SDC)) \
+	  openroad -exit -no_init -threads $(THREADS) scripts/fit_loop_report.tcl > $(basename $(LOOP_REPORT)).log 2>&1
 
 # scan shift through every chain, on the netlist with the clock tree
 # SCAN_NETLIST may also be an OpenROAD database, whose netlist is written first.
