@@ -50,6 +50,41 @@ proc write_final {} {
   write_verilog $build/final.v
 }
 
+# The repair session holds the functional constraints, so the checks that
+# exist only in shift mode (removal at the reset synchronizers, which
+# test_mode bypasses) are read from sign-off's view of the stage. Each net
+# whose shift-mode hold or removal endpoints there lie under the hold margin
+# gets one delay cell in front of those pins.
+set shift_hold_delay_cell sg13g2_dlygate4sd3_1
+
+proc shift_hold_delays {stage} {
+  global build route_hold_margin shift_hold_delay_cell corners summary
+  set pins {}
+  foreach corner $corners {
+    set file $build/signoff_timing/${stage}_shift_$corner.tsv
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+      lassign [split $line \t] kind side role port slack pin
+      if {$side eq "min" && !$port && $slack < $route_hold_margin} {
+        dict set pins $pin 1
+      }
+    }
+    close $channel
+  }
+  set by_net {}
+  foreach name [dict keys $pins] {
+    set pin [get_pins $name]
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set count 0
+  dict for {net loads} $by_net {
+    incr count
+    insert_buffer -buffer_cell $shift_hold_delay_cell -load_pins $loads \
+      -buffer_name shift_hold_$stage$count -net_name shift_hold_${stage}${count}_net
+    puts $summary "shift-mode hold: delay cell on $net before [llength $loads] pins"
+  }
+}
+
 set summary [open $reports/eco_summary.txt w]
 fconfigure $summary -buffering line
 
@@ -85,6 +120,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
   repair_timing -setup -setup_margin $eco_setup_margin -max_iterations $setup_repair_iterations -match_cell_footprint
   repair_timing -hold -hold_margin $route_hold_margin -match_cell_footprint
+  shift_hold_delays $stage
 
   # Only new and resized cells move in legalization: the others are locked
   # around it, so their wires stay.
