@@ -6,7 +6,8 @@ Espinho-AOA (``aoa_top``) goes into the sonar SoC as one hard macro of
 supply grid ends in TopMetal1 straps, and TopMetal2 is left to the top, which
 brings VDD and VSS in on it and may route anything else over the block. The
 imaging bus enters on the west edge and leaves on the east edge two
-``clk_dsp`` cycles later, the stave link and angle port sit beside it, and
+``clk_dsp`` cycles later, the stave link sits north of it on the west edge,
+the angle port south of it on the east edge, and
 the clocks, resets, register port and test ports are on the north edge.
 
 Port behaviour and budgets are in the interface description (`Espinho-AOA
@@ -68,10 +69,10 @@ Interface           Edge   Layers           Segment
 ==================  =====  ===============  ===========================================
 Stave link          west   Metal3           y = 791.6 to 908.6 um
 Bus in              west   Metal3, Metal5   y = 485.4 to 774.6 um, layers alternating
-Angle port          east   Metal3           y = 791.6 to 908.6 um
+Angle port          east   Metal3           y = 152.5 to 328.9 um
 Bus out             east   Metal3, Metal5   y = 485.4 to 774.6 um, layers alternating
-``clk_dsp``         north  Metal4           x = 733.0 um
-Register port,      north  Metal2, Metal4   x = 1,477.3 to 1,843.3 um
+``clk_dsp``         north  Metal4           x = 718.1 um
+Register port,      north  Metal2, Metal4   x = 1,447.7 to 1,843.2 um
 ``clk_cfg``,
 resets, test ports
 ==================  =====  ===============  ===========================================
