@@ -52,24 +52,35 @@ proc write_final {} {
 
 # The repair session holds the functional constraints, so the checks that
 # exist only in shift mode (removal at the reset synchronizers, which
-# test_mode bypasses) are read from sign-off's view of the stage. Each net
-# whose shift-mode hold or removal endpoints there lie under the hold margin
-# gets one delay cell in front of those pins.
+# test_mode bypasses) are read from sign-off's view of the stage: endpoints
+# with a hold or removal check in shift mode and none in the functional
+# mode. Each net whose such endpoints lie under the hold margin gets one
+# delay cell in front of those pins.
 set shift_hold_delay_cell sg13g2_dlygate4sd3_1
+
+proc hold_endpoints {file} {
+  set slacks {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    lassign [split $line \t] kind side role port slack pin
+    if {$side eq "min" && !$port} {
+      dict set slacks $pin $slack
+    }
+  }
+  close $channel
+  return $slacks
+}
 
 proc shift_hold_delays {stage} {
   global build route_hold_margin shift_hold_delay_cell corners summary
   set pins {}
   foreach corner $corners {
-    set file $build/signoff_timing/${stage}_shift_$corner.tsv
-    set channel [open $file]
-    while {[gets $channel line] >= 0} {
-      lassign [split $line \t] kind side role port slack pin
-      if {$side eq "min" && !$port && $slack < $route_hold_margin} {
+    set functional [hold_endpoints $build/signoff_timing/${stage}_func_$corner.tsv]
+    dict for {pin slack} [hold_endpoints $build/signoff_timing/${stage}_shift_$corner.tsv] {
+      if {$slack < $route_hold_margin && ![dict exists $functional $pin]} {
         dict set pins $pin 1
       }
     }
-    close $channel
   }
   set by_net {}
   foreach name [dict keys $pins] {
