@@ -19,11 +19,11 @@ that placement with 18 misses, among them::
 
     MISS: a blockage (1258.56, 918.84) to (1695.20, 1247.40) stands in the pin-edge band of u_band_ring.u_ring_even.u_sram
     MISS: a blockage (752.91, 1075.43) to (1455.74, 1100.43) stands in the pin-edge band of u_band_ring.u_ring_even.u_sram
-    MISS: u_band_ring.u_ring_odd.u_sram: 718.4 um from A_DIN[7] and place10793, over the bound of 300.0 um
+    MISS: u_band_ring.u_ring_odd.u_sram: 718.4 um from A_DIN[7] and place10793, over the bound of 260.0 um
+    check_floorplan: 18 misses
 
 The second line is the partial blockage that the first floorplan kept at
-every pin edge for hold delay cells. It is gone as well. (That check ran
-with the first bound, 300 um. The bound is now 260 um.)
+every pin edge for hold delay cells. It is gone as well.
 
 Several registers of the RTL serve both macros of a pair (the ring write
 data and addresses, the history address and input word, the record
