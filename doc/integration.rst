@@ -88,14 +88,12 @@ are 2.2 um wide, run north-south over the core from about y = 11 um to
 1,248 um, and alternate VDD and VSS every 37.8 um, so each net repeats at
 75.6 um:
 
-======  ======  ==================================================  ======================================
-Net     Straps  Left edges                                          Also
-======  ======  ==================================================  ======================================
-VSS     25      22.58 um, then every 75.6 um to 1,836.98 um         two short straps at x = 728.7 um over
-                                                                    the macro channels, y = 10.7 to
-                                                                    163.2 um and 1,099.4 to 1,247.6 um
-VDD     24      60.38 um, then every 75.6 um to 1,799.18 um         \-
-======  ======  ==================================================  ======================================
+======  ======  ==================================================
+Net     Straps  Left edges
+======  ======  ==================================================
+VSS     25      22.58 um, then every 75.6 um to 1,836.98 um
+VDD     24      60.38 um, then every 75.6 um to 1,799.18 um
+======  ======  ==================================================
 
 The top connects them with east-west TopMetal2 straps and TopVia2. One via
 column fits a 2.2 um strap (0.9 um vias, enclosed by 0.5 um of TopMetal1).
@@ -123,7 +121,7 @@ The interface budgets count from the mean clock arrival at the block's
 registers, which is the edge at the pin plus the mean insertion delay. A top
 that balances the flops it talks to against that mean keeps the budgets that
 sign-off has met inside the block. Sign-off drives each clock port with a
-``sg13g2_buf_4``, whose delay into the pin's load (0.14 pF for ``clk_dsp``)
+``sg13g2_buf_4``, whose delay into the pin's load (0.15 pF for ``clk_dsp``)
 puts its mean arrival later than the ideal edge, so the top balances with its
 own driver in place.
 
@@ -141,15 +139,16 @@ and ``make views`` fails beyond 10 ps. Three things are not in the models:
   wires. The top's cell derate scales the models' clock-to-output, but not
   their setup and hold, which the derates raise by the margins in the
   figures table.
-* The earliest clock-to-output. The models give the latest only, so hold at
-  the top's flops behind the block's outputs reads optimistic by the margin
-  in the figures table.
+* The earliest clock-to-output. The models give one clock-to-output for
+  each output, the latest. In run r09-b no output's earliest path was
+  shorter than that (``liberty_check.txt``), so hold behind the outputs
+  reads the same from the models as flat.
 * The port wire inside the block. The clock-to-output table is indexed by
   the load outside, while the output buffer also drives its own wire to the
-  pin (up to 21 fF, the pin's capacitance in the model). The top must
+  pin (up to 22 fF, the pin's capacitance in the model). The top must
   therefore read the table at its load plus the pin's capacitance. At its
-  load alone the value reads low, by up to 0.06 ns on the angle port at the
-  slow corner.
+  load alone the value reads low, by up to 0.04 ns on the angle port at the
+  slow corner in run r09-b.
 
 The top keeps those margins at the block's ports, or times the block flat:
 its netlist with the SPEF of the corner, read with ``read_spef -path`` on the
@@ -221,7 +220,7 @@ What the top provides
 Figures
 -------
 
-Figures of run r08-d and of the sign-off run on it. Timing is from the
+Figures of run r09-b and of the sign-off run on it. Timing is from the
 Liberty models and from the block's own STA with its 5% OCV, in ns from the
 edge at the block's clock pin, at the port that needs most in each group, with
 15 fF on outputs and no uncertainty. ``build/views/liberty_check.txt`` holds
@@ -230,29 +229,28 @@ the full comparison.
 ==================================================  =======================  =======================
 Figure                                              Slow (1.08 V, 125 C)     Fast (1.32 V, -40 C)
 ==================================================  =======================  =======================
-``clk_dsp`` insertion delay, registers              2.059 to 2.335 ns,       0.880 to 1.066 ns,
-                                                    mean 2.207 ns            mean 0.974 ns
-``clk_dsp`` insertion delay, SRAM clock pins        1.015 to 1.225 ns        0.431 to 0.520 ns
-``clk_cfg`` insertion delay, registers              1.092 to 1.243 ns,       0.484 to 0.545 ns,
-                                                    mean 1.158 ns            mean 0.513 ns
-``clk_dsp`` mean arrival with sign-off's driver     2.442 ns                 1.041 ns
-Clock pin capacitance, ``clk_dsp`` / ``clk_cfg``    0.139 / 0.091 pF         0.121 / 0.079 pF
-Stave link setup (``stave_valid``)                  0.879, with OCV 1.127    0.167, with OCV 0.269
-Bus input setup (``bus_in_valid``)                  -0.150, with OCV -0.044  -0.124, with OCV -0.078
-Bus input hold (``bus_in_data[255]``, fast:         1.198, with OCV 1.339    0.578, with OCV 0.647
-``bus_in_valid``)
-Register port setup (``cfg_addr[6]``)               4.517, with OCV 4.839    1.431, with OCV 1.546
-Angle port clock-to-output (``angle_residual[4]``)  3.417, block 3.425       1.420, block 1.423
-Bus output clock-to-output (``bus_out_valid``)      3.272, block 3.275       1.443, block 1.444
-Setup margin for OCV, largest at a data input       0.32 ns                  0.12 ns
-Hold margin for OCV, largest at a data input        0.18 ns                  0.08 ns
-Hold margin behind the outputs (latest-only model)  0.07 ns                  0.05 ns
+``clk_dsp`` insertion delay, registers              1.584 to 2.007 ns,       0.712 to 0.935 ns,
+                                                    mean 1.790 ns            mean 0.804 ns
+``clk_dsp`` insertion delay, SRAM clock pins        0.694 to 0.837 ns        0.301 to 0.365 ns
+``clk_cfg`` insertion delay, registers              0.807 to 0.851 ns,       0.359 to 0.379 ns,
+                                                    mean 0.827 ns            mean 0.367 ns
+``clk_dsp`` mean arrival with sign-off's driver     2.036 ns                 0.871 ns
+Clock pin capacitance, ``clk_dsp`` / ``clk_cfg``    0.152 / 0.059 pF         0.130 / 0.053 pF
+Stave link setup (``stave_valid``)                  0.378, with OCV 0.565    0.060, with OCV 0.140
+Bus input setup (``bus_in_valid``)                  0.044, with OCV 0.135    -0.041, with OCV -0.001
+Bus input hold (``bus_in_data[7]``)                 0.773, with OCV 0.895    0.365, with OCV 0.419
+Register port setup (``cfg_addr[6]``)               2.749, with OCV 2.950    0.986, with OCV 1.065
+Angle port clock-to-output (``angle_valid``)        3.042, block 3.064       1.339, block 1.346
+Bus output clock-to-output (``bus_out_data[3]``,    2.918, block 2.928       1.277, block 1.278
+fast: ``bus_out_valid``)
+Setup margin for OCV, largest at a data input       0.20 ns                  0.08 ns
+Hold margin for OCV, largest at a data input        0.14 ns                  0.06 ns
 ==================================================  =======================  =======================
 
 ==================================================  ===========================================================
 Figure                                              Value
 ==================================================  ===========================================================
 Scan chains                                         7 of 815 or 816 flops on ``clk_dsp``, 1 of 263 on ``clk_cfg``
-Static IR drop at the workload's power, VDD / VSS   0.24% (2.85 mV) / 0.22% (2.69 mV), of 3% each
-Power on the workload (typical, 1.2 V, 25 C)        100.7 mW
+Static IR drop at the workload's power              0.11% (1.36 mV), worst rail, of 3% each
+Power on the workload (typical, 1.2 V, 25 C)        95.2 mW
 ==================================================  ===========================================================

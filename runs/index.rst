@@ -40,6 +40,13 @@ r08-d/s    8      sign-off    +0.014       0          +0.100     0         0    
 p09-a      8      placement   -1.084       -10.47     -0.197     \-        \-         43,892    795,237     `floorplan-east`_
 p09-b      8      placement   -0.203       -0.39      -0.215     1,491     \-         43,936    794,941     `floorplan-east`_
 p09-c      8      placement   -0.742       -5.87      -0.197     \-        \-         42,197    770,839     `floorplan-east`_
+r09-a      8      placement   -0.742       -5.87      -0.197     \-        \-         42,197    770,839     `closure-r09`_
+r09-a      8      route       +0.198       0          +0.021     0         0          \-        \-          `closure-r09`_
+r09-a/s    8      sign-off    +0.151       0          +0.038     0         0          44,389    849,239     `closure-r09`_
+r09-b      8      placement   -0.192       -0.23      -0.197     \-        \-         42,055    769,701     `closure-r09`_
+r09-b      8      route       +0.139       0          -0.027     0         0          \-        \-          `closure-r09`_
+r09-b/e    8      ECO         +0.139       0          +0.077     0         0          44,166    845,781     `closure-r09`_
+r09-b/s    8      sign-off    +0.139       0          +0.077     0         0          44,166    845,781     `closure-r09`_
 =========  =====  ==========  ===========  =========  =========  ========  =========  ========  ==========  ======================================
 
 The flow's timing of run r08-d against sign-off's, endpoint by endpoint, is
@@ -56,3 +63,4 @@ that floorplan in its review (`floorplan-east`_).
 .. _route-closure: route-closure.rst
 .. _floorplan-east: floorplan-east.rst
 .. _timing-correlation: timing-correlation.rst
+.. _closure-r09: closure-r09.rst

@@ -1,19 +1,21 @@
 name,figure,value
 aoa,band_steps_per_sample,152
 aoa,bench_band_steps,8512
+aoa,bench_band_steps_per_pending_cycle,1
 aoa,bench_cycles,11621
+aoa,bench_fit_pending_cycles,8512
 aoa,bench_fit_stall_cycles,0
 aoa,bench_samples,56
-aoa,cell_area_um2,861996
+aoa,cell_area_um2,845781
 aoa,core_area_um2,2.28068e+06
 aoa,die_area_um2,2.3479e+06
-aoa,excepted_endpoints,1644
+aoa,excepted_endpoints,1640
 aoa,exceptions,14
-aoa,hold_slack_ns,0.099699
+aoa,hold_slack_ns,0.07738
 aoa,max_delays_ns,7.27
 aoa,period_ns,7.27
-aoa,power_mw,100.681
-aoa,setup_slack_ns,0.013536
-aoa,synth_cells,36693
-aoa,timed_endpoints,26134
-aoa,wire_length_um,2.94461e+06
+aoa,power_mw,95.1899
+aoa,setup_slack_ns,0.138852
+aoa,synth_cells,36806
+aoa,timed_endpoints,26132
+aoa,wire_length_um,2.53334e+06
