@@ -123,3 +123,27 @@ before the tree needs at most 0.448 ns at the slow corner, inside the
 +0.936 ns at placement, against +1.583 and +0.343 ns in run r08-d). Not
 checked in the review: the clock tree, hold after it, detailed routing, IR
 drop, scan and sign-off.
+
+Results of closure
+------------------
+
+On run r09-b (the frozen RTL, the revised floorplan, commit 84b2d3a) and
+its whole sign-off run, which passed (``runs/closure-r09.rst``):
+
+* R3-1: global routing without overflow (25.7% of the tracks), detailed
+  routing with 0 violations.
+* R3-2: every placement and legalization of the run passed
+  ``check_placement``.
+* R3-3: the SRAM pins lie 127 to 153 um from their cells at placement,
+  against the bound of 260 um.
+* R3-4: the issue-to-store path read -0.192 ns worst at placement with
+  sign-off's Liberty, +0.035 ns after the tree; setup at sign-off is
+  +0.139 ns, on the cross lane, not on that path.
+* R3-7: sign-off's electrical check passes with no slew, capacitance or
+  fanout miss.
+* DR-9: the fit loop's worst estimate-to-estimate path has +0.309 ns at
+  sign-off, with every loop endpoint a plain one-period check
+  (``runs/fit-loop.rst``).
+* DR-10: hold passes at every SRAM pin in both modes at all corners (worst
+  hold slack of the design +0.077 ns); the SRAM clocks lead their
+  registers by 0.93 to 1.18 ns at the slow corner.
