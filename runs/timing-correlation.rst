@@ -201,11 +201,87 @@ gave sign-off's lists in both modes at both corners, except one line
 where two startpoints tie at 36.464 ns of slack and the timers picked
 different ones.
 
-Not checked: the route and ECO stages have not been run with these
-changes. The route stage's new block ran on r08-d's routed database and
-the ECO stage with no repair round on its final one. In a fresh session
-on the routed database, ``sta::max_fanout_violation_count`` crashes with
-signal 11, with the old files as with the new, so that line of the route
-summary was not reached there. A session that holds both modes as scenes
-(``define_scene -mode``) left the functional mode without constraints at
-the first attempt and was not pursued.
+On run r09-b
+------------
+
+Runs r09-a and r09-b went through the route and ECO stages with these
+changes, r09-b with sign-off's Liberty in every stage too. The route
+stage's summary crashed on no line, and on r09-b its own view and
+sign-off's view read the same worst slacks (+0.139 ns setup, -0.027 ns
+hold before the ECO). Sign-off's run on the final database then gave the
+same endpoint lists as the ECO's last summary, at every endpoint. The
+functional mode, 20 worst setup endpoints at the slow corner:
+
+=========================================  ========  ========  ========
+Endpoint                                       Flow  Sign-off      Diff
+=========================================  ========  ========  ========
+u_cross_lane.qi_part[78]_reg/D                0.139     0.139    +0.000
+u_cross_lane.qi_part[76]_reg/D                0.152     0.152    +0.000
+u_cross_lane.qi_part[77]_reg/D                0.172     0.172    +0.000
+u_cross_lane.qi_part[75]_reg/D                0.208     0.208    +0.000
+u_filter_bank.u_dft.part_low[0][9]_reg/D      0.230     0.230    +0.000
+u_angle_store.store_room_reg/D                0.239     0.239    +0.000
+u_cross_lane.qi_part[74]_reg/D                0.265     0.265    +0.000
+u_stave_in.stave_ready_reg/D                  0.275     0.275    +0.000
+u_fit_loop.est_loop[70]_reg/D                 0.309     0.309    +0.000
+u_stave_in.sample_stave[4]_reg/D              0.314     0.314    +0.000
+u_fit_loop.est_loop[68]_reg/D                 0.320     0.320    +0.000
+u_filter_bank.u_dft.band_sum[6][20]_reg/D     0.326     0.326    +0.000
+u_filter_bank.u_cg_stave.u_cell/GATE          0.335     0.335    +0.000
+u_cross_lane.qi_part[16]_reg/D                0.338     0.338    +0.000
+u_filter_bank.u_dft.band_sum[2][20]_reg/D     0.340     0.340    +0.000
+u_fit_loop.est_loop[52]_reg/D                 0.341     0.341    +0.000
+u_fit_loop.est_loop[53]_reg/D                 0.344     0.344    +0.000
+u_fit_loop.est_loop[69]_reg/D                 0.350     0.350    +0.000
+u_fit_loop.est_loop[71]_reg/D                 0.351     0.351    +0.000
+u_fit_loop.est_loop[50]_reg/D                 0.352     0.352    +0.000
+=========================================  ========  ========  ========
+
+::
+
+    worst: flow 0.139 ns, sign-off 0.139 ns
+    500 endpoints within 1.0 ns of sign-off's worst: difference mean +0.000 ns, median abs(d) 0.000 ns, 95% abs(d) 0.000 ns, max abs(d) 0.000 ns, flow lower on 0
+    endpoints: flow 13067, sign-off 13067, only at sign-off 0, only in the flow 0
+
+The 20 worst hold endpoints at the fast corner:
+
+===============================================  ========  ========  ========
+Endpoint                                             Flow  Sign-off      Diff
+===============================================  ========  ========  ========
+u_band_table.active_sel_reg/SCD                     0.077     0.077    +0.000
+u_band_table.g_copy[1].ratio[110]_reg/SCD           0.078     0.078    +0.000
+u_angle_store.write_data[17]_reg/D                  0.079     0.079    +0.000
+u_band_table.g_copy[1].band[15]_reg/SCD             0.080     0.080    +0.000
+u_angle_store.write_data[16]_reg/D                  0.080     0.080    +0.000
+u_filter_bank.product_valid_reg/SCD                 0.080     0.080    +0.000
+u_divider.setup_baseline[2]_reg/D                   0.081     0.081    +0.000
+u_filter_bank.u_dft.ring_write_band[0]_reg/SCD      0.081     0.081    +0.000
+u_angle_store.write_data[20]_reg/D                  0.081     0.081    +0.000
+u_cross_lane.operand_tag[6]_reg/SCD                 0.081     0.081    +0.000
+u_filter_bank.u_dft.ring_write_stave[1]_reg/SCD     0.082     0.082    +0.000
+u_filter_bank.u_dft.rho_valid_reg/SCD               0.082     0.082    +0.000
+u_angle_store.write_data[27]_reg/D                  0.082     0.082    +0.000
+u_band_table.g_copy[1].threshold[22]_reg/SCD        0.082     0.082    +0.000
+u_angle_store.write_data[22]_reg/D                  0.082     0.082    +0.000
+u_band_table.g_copy[1].threshold[15]_reg/SCD        0.083     0.083    +0.000
+u_angle_store.write_data[18]_reg/D                  0.083     0.083    +0.000
+u_angle_store.write_data[26]_reg/D                  0.083     0.083    +0.000
+u_band_ring.read_address_odd[6]_reg/SCD             0.083     0.083    +0.000
+u_cross_lane.operand_tag[5]_reg/SCD                 0.083     0.083    +0.000
+===============================================  ========  ========  ========
+
+::
+
+    worst: flow 0.077 ns, sign-off 0.077 ns
+    12437 endpoints within 1.0 ns of sign-off's worst: difference mean +0.000 ns, median abs(d) 0.000 ns, 95% abs(d) 0.000 ns, max abs(d) 0.000 ns, flow lower on 0
+    endpoints: flow 12654, sign-off 12654, only at sign-off 0, only in the flow 0
+
+The ECO's repair session still misses the shift-mode removal checks at the
+reset synchronizers, which have no functional counterpart. In r09-b they
+fell to -0.029 ns after the first repair round, and the ECO now puts a
+delay cell in front of such endpoints from sign-off's shift-mode view
+(``runs/closure-r09.rst``).
+
+Not checked: a session that holds both modes as scenes (``define_scene
+-mode``) left the functional mode without constraints at the first attempt
+and was not pursued.
