@@ -21,8 +21,8 @@ DR-3      At TAPS = 24 one read port per macro needs   medium    Both ports of b
           240 cycles per sample, and an even split               at most two accesses per macro, 12 words    and 24, and RTL simulation at TAPS 8 and
           puts 320 words in one macro                            of each stave per macro                     24 (lands with the first full pass)
 DR-4      A commit switches the table inside the       medium    Double-buffered table, a select carried     ``test=commit_phase``
-          lane, so baseline 18 is read in the old band           with each baseline, switch at the first
-          order and scaled with the new ratios                   baseline-0 issue
+          lane, so baseline 18 is read in the old                with each baseline, switch at the first
+          band order and scaled with the new ratios              baseline-0 issue
 DR-5      Unwritten history and seed after reset, and  high      History cleared after reset with            ``test=echo_free``, the first sample
           0/0 for a baseline with no echo                        stave_ready low, seed-valid flag, a         after each reset in ``test=reset_dsp``,
                                                                  zero-weight record carries its start        and gate-level runs from random starts
@@ -147,3 +147,4 @@ its whole sign-off run, which passed (``runs/closure-r09.rst``):
 * DR-10: hold passes at every SRAM pin in both modes at all corners (worst
   hold slack of the design +0.077 ns); the SRAM clocks lead their
   registers by 0.93 to 1.18 ns at the slow corner.
+

@@ -69,19 +69,19 @@ Exceptions
 
 Sign-off counts 14 exceptions in the two modes' constraints:
 
-===========================  ======================================================  ==========  =========
-Mode and line                Exception                                               Endpoints   Loop
-===========================  ======================================================  ==========  =========
-func, 23 and 25              ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``  \-          no
-func, 86 and 87              ``set_max_delay 7.27 -ignore_clock_latency`` and        6           no
+===========================  ==========================================================  ==========  =========
+Mode and line                Exception                                                   Endpoints   Loop
+===========================  ==========================================================  ==========  =========
+func, 23 and 25              ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``    \-          no
+func, 86 and 87              ``set_max_delay 7.27 -ignore_clock_latency`` and            6           no
                              ``set_false_path -hold`` from ``rst_dsp_n``,
                              ``rst_cfg_n``
-func, 93 and 94              the same pair from clk_cfg to clk_dsp                   370         no
-func, 98 and 99              the same pair from clk_dsp to clk_cfg                   37          no
-shift, 23 and 26             ``set_case_analysis 1`` on ``scan_en`` and ``test_mode``  \-          no
-shift, 67 and 68             the pair from clk_cfg to clk_dsp                        370         no
-shift, 69 and 70             the pair from clk_dsp to clk_cfg                        37          no
-===========================  ======================================================  ==========  =========
+func, 93 and 94              the same pair from clk_cfg to clk_dsp                       370         no
+func, 98 and 99              the same pair from clk_dsp to clk_cfg                       37          no
+shift, 23 and 26             ``set_case_analysis 1`` on ``scan_en`` and ``test_mode``    \-          no
+shift, 67 and 68             the pair from clk_cfg to clk_dsp                            370         no
+shift, 69 and 70             the pair from clk_dsp to clk_cfg                            37          no
+===========================  ==========================================================  ==========  =========
 
 The path exceptions start at the reset ports or cross between the two
 clocks, and the loop lies inside clk_dsp with no port on it. The case
