@@ -12,37 +12,37 @@ Every input is driven by a ``sg13g2_buf_4`` and every output loaded with
 15 fF. Delays count from the mean clock arrival at the port registers, and
 the minimum input and output delay is 0.
 
-============================  =====  ===  =========  =======  ==========================================
-Port                          Dir    Bits Clock      Edge     Budget outside the block
-============================  =====  ===  =========  =======  ==========================================
-clk_dsp                       in     1               north    137.5 MHz
-clk_cfg                       in     1               north    50 MHz, asynchronous to clk_dsp
-rst_dsp_n                     in     1    async      north    active low, at least 60 ns
-rst_cfg_n                     in     1    async      north    active low, at least 60 ns
-stave_valid                   in     1    clk_dsp    west     2.9 ns
-stave_ready                   out    1    clk_dsp    west     2.9 ns
-stave_index                   in     5    clk_dsp    west     2.9 ns
-stave_i, stave_q              in     16   clk_dsp    west     2.9 ns, Q1.15
-bus_in_valid                  in     1    clk_dsp    west     3.6 ns
-bus_in_data                   in     256  clk_dsp    west     3.6 ns
-angle_valid                   out    1    clk_dsp    east     3.3 ns
-angle_ready                   in     1    clk_dsp    east     3.3 ns
-angle_sin                     out    16   clk_dsp    east     3.3 ns, Q1.15
-angle_weight                  out    8    clk_dsp    east     3.3 ns
-angle_residual                out    8    clk_dsp    east     3.3 ns
-angle_baseline                out    5    clk_dsp    east     3.3 ns
-angle_last                    out    1    clk_dsp    east     3.3 ns
-bus_out_valid                 out    1    clk_dsp    east     3.6 ns
-bus_out_data                  out    256  clk_dsp    east     3.6 ns
-cfg_req, cfg_write            in     1    clk_cfg    north    11 ns of 20
-cfg_addr                      in     8    clk_cfg    north    11 ns of 20
-cfg_wdata                     in     32   clk_cfg    north    11 ns of 20
-cfg_ack                       out    1    clk_cfg    north    11 ns of 20
-cfg_rdata                     out    32   clk_cfg    north    11 ns of 20
-scan_en, test_mode            in     1    both       north    40% of the period
-scan_in                       in     8    both       north    40% of the period
-scan_out                      out    8    both       north    40% of the period
-============================  =====  ===  =========  =======  ==========================================
+============================  =====  ====  =========  =======  ==========================================
+Port                          Dir    Bits  Clock      Edge     Budget outside the block
+============================  =====  ====  =========  =======  ==========================================
+clk_dsp                       in     1                north    137.5 MHz
+clk_cfg                       in     1                north    50 MHz, asynchronous to clk_dsp
+rst_dsp_n                     in     1     async      north    active low, at least 60 ns
+rst_cfg_n                     in     1     async      north    active low, at least 60 ns
+stave_valid                   in     1     clk_dsp    west     2.9 ns
+stave_ready                   out    1     clk_dsp    west     2.9 ns
+stave_index                   in     5     clk_dsp    west     2.9 ns
+stave_i, stave_q              in     16    clk_dsp    west     2.9 ns, Q1.15
+bus_in_valid                  in     1     clk_dsp    west     3.6 ns
+bus_in_data                   in     256   clk_dsp    west     3.6 ns
+angle_valid                   out    1     clk_dsp    east     3.3 ns
+angle_ready                   in     1     clk_dsp    east     3.3 ns
+angle_sin                     out    16    clk_dsp    east     3.3 ns, Q1.15
+angle_weight                  out    8     clk_dsp    east     3.3 ns
+angle_residual                out    8     clk_dsp    east     3.3 ns
+angle_baseline                out    5     clk_dsp    east     3.3 ns
+angle_last                    out    1     clk_dsp    east     3.3 ns
+bus_out_valid                 out    1     clk_dsp    east     3.6 ns
+bus_out_data                  out    256   clk_dsp    east     3.6 ns
+cfg_req, cfg_write            in     1     clk_cfg    north    11 ns of 20
+cfg_addr                      in     8     clk_cfg    north    11 ns of 20
+cfg_wdata                     in     32    clk_cfg    north    11 ns of 20
+cfg_ack                       out    1     clk_cfg    north    11 ns of 20
+cfg_rdata                     out    32    clk_cfg    north    11 ns of 20
+scan_en, test_mode            in     1     both       north    40% of the period
+scan_in                       in     8     both       north    40% of the period
+scan_out                      out    8     both       north    40% of the period
+============================  =====  ====  =========  =======  ==========================================
 
 Stave link
 ~~~~~~~~~~

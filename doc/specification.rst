@@ -472,13 +472,13 @@ the stages are defined two cycles after ``bus_in_valid`` is.
 Memories
 --------
 
-=====================  ===============================  ==========================================
-Instance               Macro                            Use
-=====================  ===============================  ==========================================
-u_hist0, u_hist1       RM_IHPSG13_2P_256x32_c2_bm_bist  filter history, 20 x TAPS words
-u_ring_even, u_ring_odd RM_IHPSG13_2P_256x32_c2_bm_bist band ring, A writes, B reads
-u_state0, u_state1     RM_IHPSG13_1P_256x32_c2_bm_bist  angle store, one access per cycle
-=====================  ===============================  ==========================================
+=======================  ===============================  ==========================================
+Instance                 Macro                            Use
+=======================  ===============================  ==========================================
+u_hist0, u_hist1         RM_IHPSG13_2P_256x32_c2_bm_bist  filter history, 20 x TAPS words
+u_ring_even, u_ring_odd  RM_IHPSG13_2P_256x32_c2_bm_bist  band ring, A writes, B reads
+u_state0, u_state1       RM_IHPSG13_1P_256x32_c2_bm_bist  angle store, one access per cycle
+=======================  ===============================  ==========================================
 
 Every macro sits behind a wrapper (``aoa_sram_2p``, ``aoa_sram_1p``). The
 BIST inputs are tied inactive, ``A_DLY`` and ``B_DLY`` are tied to 1 and the
