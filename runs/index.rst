@@ -47,6 +47,7 @@ r09-b      8      placement   -0.192       -0.23      -0.197     \-        \-   
 r09-b      8      route       +0.139       0          -0.027     0         0          \-        \-          `closure-r09`_
 r09-b/e    8      ECO         +0.139       0          +0.077     0         0          44,166    845,781     `closure-r09`_
 r09-b/s    8      sign-off    +0.139       0          +0.077     0         0          44,166    845,781     `closure-r09`_
+r09-b/r    8      release     +0.139       0          +0.077     0         0          44,166    845,781     `release-1.0`_
 =========  =====  ==========  ===========  =========  =========  ========  =========  ========  ==========  ======================================
 
 The flow's timing of run r08-d against sign-off's, endpoint by endpoint, is
@@ -64,3 +65,4 @@ that floorplan in its review (`floorplan-east`_).
 .. _floorplan-east: floorplan-east.rst
 .. _timing-correlation: timing-correlation.rst
 .. _closure-r09: closure-r09.rst
+.. _release-1.0: release-1.0.rst
