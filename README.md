@@ -16,8 +16,8 @@ The specification is in `doc/` (`specification.rst`, `interface.rst`,
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `release-1.0`. Its flow, RTL, constraints
-and sign-off configuration are those of commit 84b2d3a, on which `make signoff
+Release 1.0 is commit d5e3b08 (tag `release-1.0`). Its flow, RTL,
+constraints and sign-off configuration are those of commit 84b2d3a, on which `make signoff
 SIGNOFF_FLAGS=--record` in a clean clone with `build/` empty (run r09-b,
 4 threads) gave **SIGNOFF PASS** for level `aoa` (28 checks passed; figures
 in `runs/signoff.csv`), and the project's own checks passed. `signoff run
