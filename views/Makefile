@@ -46,7 +46,7 @@ include $(VIEWS_DIR)/lef.mk
 include $(VIEWS_DIR)/liberty.mk
 include $(VIEWS_DIR)/sdc.mk
 
-.PHONY: all gds lef netlist spef liberty sdc check faults faults-base faults-lef faults-liberty faults-sdc clean-views
+.PHONY: all gds lef netlist spef liberty sdc check kit-timing faults faults-base faults-lef faults-liberty faults-sdc clean-views
 .DELETE_ON_ERROR:
 
 all: gds lef netlist spef liberty sdc check
@@ -95,3 +95,18 @@ faults-base: $(LAYOUT_ODB)
 
 clean-views:
 	rm -rf $(VIEWS_BUILD)
+
+# Timing under the kit's own standard-cell Liberty, beside the platform's that
+# the block was signed off with. A measurement for the integration notes, not a view.
+KIT_TIMING := $(foreach mode,func shift,$(foreach role,slow fast,$(foreach source,platform kit,$(VIEWS_WORK)/kit_$(mode)_$(role)_$(source).tsv)))
+
+kit-timing: $(VIEWS_BUILD)/kit_liberty_timing.txt
+
+$(VIEWS_BUILD)/kit_liberty_timing.txt: $(KIT_TIMING) $(VIEWS_DIR)/kit_timing.py
+	$(PYTHON_EXE) $(VIEWS_DIR)/kit_timing.py $@ $(KIT_TIMING)
+
+$(VIEWS_WORK)/kit_%.tsv: $(SPEFS) $(LAYOUT_ODB) $(VIEWS_DIR)/kit_timing.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS)
+	$(call run,kit_$*,MODE=$(word 1,$(subst _, ,$*)) ROLE=$(word 2,$(subst _, ,$*)) CELL_SOURCE=$(word 3,$(subst _, ,$*)) \
+	  SDC=$(ROOT)/constraints/aoa_$(word 1,$(subst _, ,$*)).sdc \
+	  SPEF=$(VIEWS_BUILD)/$(TOP)_$(if $(filter slow,$(word 2,$(subst _, ,$*))),$(SLOW),$(FAST)).spef KIT_TSV=$@ \
+	  $(OPENROAD) -exit -no_init $(VIEWS_DIR)/kit_timing.tcl)
