@@ -9,7 +9,7 @@ SIGNOFF_FLAGS ?=
 
 export TAPS THREADS
 
-.PHONY: all model cases formal bench mutants place early check-floorplan gds signoff views ci clean
+.PHONY: all model cases formal bench mutants place early check-floorplan gds signoff views handoff ci clean
 
 all: place
 
@@ -50,6 +50,7 @@ gds:
 
 signoff: gds
 	status=0; \
+	$(MAKE) views || status=1; \
 	$(SIGNOFF) run signoff/aoa.toml $(SIGNOFF_FLAGS) --out build/signoff/aoa -j $(THREADS) || status=1; \
 	$(MAKE) check-scan SCAN_NETLIST=build/flow/final.odb SCAN_CHAINS=build/flow/scan_chains.tsv || status=1; \
 	$(MAKE) check-reset-x NETLIST=build/signoff/aoa/layout/final.v || status=1; \
@@ -60,7 +61,12 @@ signoff: gds
 # hand-off views of the final layout (GDS, LEF, netlist and scan chains,
 # Liberty and SPEF at both corners, SDC by mode) into build/views
 views:
-	$(MAKE) -C views THREADS=$(THREADS)
+	$(MAKE) -C views all kit-timing THREADS=$(THREADS)
+
+# The committed hand-off: the views of build/views that go into git, and a
+# manifest of all of them with the run's name and commit.
+handoff:
+	$(MAKE) -C views handoff THREADS=$(THREADS) RUN=$(RUN) OTHER=$(OTHER)
 
 include scripts/checks.mk
 

@@ -46,7 +46,7 @@ include $(VIEWS_DIR)/lef.mk
 include $(VIEWS_DIR)/liberty.mk
 include $(VIEWS_DIR)/sdc.mk
 
-.PHONY: all gds lef netlist spef liberty sdc check kit-timing faults faults-base faults-lef faults-liberty faults-sdc clean-views
+.PHONY: all gds lef netlist spef liberty sdc check kit-timing handoff faults faults-base faults-lef faults-liberty faults-sdc clean-views
 .DELETE_ON_ERROR:
 
 all: gds lef netlist spef liberty sdc check
@@ -110,3 +110,20 @@ $(VIEWS_WORK)/kit_%.tsv: $(SPEFS) $(LAYOUT_ODB) $(VIEWS_DIR)/kit_timing.tcl $(FU
 	  SDC=$(ROOT)/constraints/aoa_$(word 1,$(subst _, ,$*)).sdc \
 	  SPEF=$(VIEWS_BUILD)/$(TOP)_$(if $(filter slow,$(word 2,$(subst _, ,$*))),$(SLOW),$(FAST)).spef KIT_TSV=$@ \
 	  $(OPENROAD) -exit -no_init $(VIEWS_DIR)/kit_timing.tcl)
+
+# The hand-off in git, and a manifest of every file with the run and the
+# commit that built it. OTHER=LABEL:FOLDER compares with another build.
+HANDOFF_DIR ?= $(ROOT)/handoff
+HANDOFF_COMMITTED := $(TOP).lef \
+  $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(TOP)_$(mode)_$(corner).lib)) \
+  $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(TOP)_$(mode)_$(corner).sdc)) \
+  $(TOP)_scan.txt $(TOP)_scan_order.tsv
+HANDOFF_KEPT_OUT := $(TOP).gds $(TOP).v $(TOP).pg.v $(foreach corner,$(CORNERS),$(TOP)_$(corner).spef)
+
+handoff: all
+	@if [ -z "$(RUN)" ]; then echo "handoff: name the run that built the views, RUN=NAME" >&2; exit 1; fi
+	mkdir -p $(HANDOFF_DIR)
+	cd $(VIEWS_BUILD) && cp $(HANDOFF_COMMITTED) $(HANDOFF_DIR)/
+	$(PYTHON_EXE) $(VIEWS_DIR)/manifest.py --run $(RUN) --commit $$(git -C $(ROOT) rev-parse --short HEAD) \
+	  --built $(VIEWS_BUILD) --committed $(HANDOFF_COMMITTED) --kept-out $(HANDOFF_KEPT_OUT) \
+	  $(if $(OTHER),--other $(OTHER)) --output $(HANDOFF_DIR)/manifest.txt
