@@ -74,28 +74,6 @@ $(NETLISTS) &: $(LAYOUT_ODB) $(FLOW_BUILD)/scan_chains.tsv $(VIEWS_DIR)/netlist.
 $(SPEFS) &: $(LAYOUT_ODB) $(VIEWS_DIR)/spef.tcl
 	$(call run,spef,$(OPENROAD) -exit -no_init $(VIEWS_DIR)/spef.tcl)
 
-# Each check of the views must reject a bad input with its own message.
-faults: faults-base faults-lef faults-liberty faults-sdc
-	@echo "faults: every check of the views rejected its bad input"
-
-faults-base: $(LAYOUT_ODB)
-	@rm -rf $(FAULTS)/base && mkdir -p $(FAULTS)/base
-	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == 3 && $$2 == 10 { $$2 = 11; print; next } $$1 == 3 && $$2 == 11 { $$2 = 10 } 1' \
-	  $(FLOW_BUILD)/scan_chains.tsv > $(FAULTS)/base/scan_chains.tsv
-	! cmp -s $(FLOW_BUILD)/scan_chains.tsv $(FAULTS)/base/scan_chains.tsv
-	VIEWS_BUILD=$(FAULTS)/base SCAN_CHAINS=$(FAULTS)/base/scan_chains.tsv \
-	  $(OPENROAD) -exit -no_init $(VIEWS_DIR)/netlist.tcl > $(FAULTS)/base/netlist.log 2>&1 || true
-	grep -q 'FAIL: chain 3: flop 11 is' $(FAULTS)/base/$(TOP)_scan.txt
-	$(PYTHON_EXE) -c "import klayout.db as db; layout = db.Layout(); top = layout.create_cell('$(TOP)'); \
-	  top.shapes(layout.layer(8, 0)).insert(db.Box(0, 0, 2000, 2000)); layout.write('$(FAULTS)/base/bare.gds')"
-	LAYOUT_GDS=$(FAULTS)/base/bare.gds LAYOUT_DEF=$(FLOW_BUILD)/final.def GDS=$(FAULTS)/base/$(TOP).gds MACROS="$(MACROS)" \
-	  $(PYTHON_EXE) $(VIEWS_DIR)/gds.py > $(FAULTS)/base/gds.log 2>&1 || true
-	grep -q 'gds: FAIL: SRAM RM_IHPSG13_2P_256x32_c2_bm_bist is not placed' $(FAULTS)/base/gds.log
-	test ! -e $(FAULTS)/base/$(TOP).gds
-
-clean-views:
-	rm -rf $(VIEWS_BUILD)
-
 # Timing under the kit's own standard-cell Liberty, beside the platform's that
 # the block was signed off with. A measurement for the integration notes, not a view.
 KIT_TIMING := $(foreach mode,func shift,$(foreach role,slow fast,$(foreach source,platform kit,$(VIEWS_WORK)/kit_$(mode)_$(role)_$(source).tsv)))
@@ -110,6 +88,31 @@ $(VIEWS_WORK)/kit_%.tsv: $(SPEFS) $(LAYOUT_ODB) $(VIEWS_DIR)/kit_timing.tcl $(FU
 	  SDC=$(ROOT)/constraints/aoa_$(word 1,$(subst _, ,$*)).sdc \
 	  SPEF=$(VIEWS_BUILD)/$(TOP)_$(if $(filter slow,$(word 2,$(subst _, ,$*))),$(SLOW),$(FAST)).spef KIT_TSV=$@ \
 	  $(OPENROAD) -exit -no_init $(VIEWS_DIR)/kit_timing.tcl)
+
+# Each check of the views must reject a bad input with its own message.
+faults: faults-base faults-lef faults-liberty faults-sdc
+	@echo "faults: every check of the views rejected its bad input"
+
+faults-base: $(LAYOUT_ODB) $(KIT_TIMING)
+	@rm -rf $(FAULTS)/base && mkdir -p $(FAULTS)/base
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == 3 && $$2 == 10 { $$2 = 11; print; next } $$1 == 3 && $$2 == 11 { $$2 = 10 } 1' \
+	  $(FLOW_BUILD)/scan_chains.tsv > $(FAULTS)/base/scan_chains.tsv
+	! cmp -s $(FLOW_BUILD)/scan_chains.tsv $(FAULTS)/base/scan_chains.tsv
+	VIEWS_BUILD=$(FAULTS)/base SCAN_CHAINS=$(FAULTS)/base/scan_chains.tsv \
+	  $(OPENROAD) -exit -no_init $(VIEWS_DIR)/netlist.tcl > $(FAULTS)/base/netlist.log 2>&1 || true
+	grep -q 'FAIL: chain 3: flop 11 is' $(FAULTS)/base/$(TOP)_scan.txt
+	$(PYTHON_EXE) -c "import klayout.db as db; layout = db.Layout(); top = layout.create_cell('$(TOP)'); \
+	  top.shapes(layout.layer(8, 0)).insert(db.Box(0, 0, 2000, 2000)); layout.write('$(FAULTS)/base/bare.gds')"
+	LAYOUT_GDS=$(FAULTS)/base/bare.gds LAYOUT_DEF=$(FLOW_BUILD)/final.def GDS=$(FAULTS)/base/$(TOP).gds MACROS="$(MACROS)" \
+	  $(PYTHON_EXE) $(VIEWS_DIR)/gds.py > $(FAULTS)/base/gds.log 2>&1 || true
+	grep -q 'gds: FAIL: SRAM RM_IHPSG13_2P_256x32_c2_bm_bist is not placed' $(FAULTS)/base/gds.log
+	test ! -e $(FAULTS)/base/$(TOP).gds
+	$(PYTHON_EXE) $(VIEWS_DIR)/kit_timing.py $(FAULTS)/base/kit_timing.txt $(filter-out %_shift_fast_kit.tsv,$(KIT_TIMING)) \
+	  > $(FAULTS)/base/kit_timing.log 2>&1 || true
+	grep -q 'FAIL: no shift fast setup figure' $(FAULTS)/base/kit_timing.log
+
+clean-views:
+	rm -rf $(VIEWS_BUILD)
 
 # The hand-off in git, and a manifest of every file with the run and the
 # commit that built it. OTHER=LABEL:FOLDER compares with another build.
