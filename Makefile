@@ -69,6 +69,7 @@ handoff:
 	$(MAKE) -C views handoff THREADS=$(THREADS) RUN=$(RUN) OTHER=$(OTHER)
 
 include scripts/checks.mk
+include scripts/power.mk
 
 clean:
 	rm -rf build/flow build/signoff build/formal

@@ -52,7 +52,9 @@ r09-b/r    8      release     +0.139       0          +0.077     0         0    
 
 The flow's timing of run r08-d against sign-off's, endpoint by endpoint, is
 in `timing-correlation`_. The overflow of p09-b comes from a placement of
-that floorplan in its review (`floorplan-east`_).
+that floorplan in its review (`floorplan-east`_). Sign-off's power of run
+r09-b, by kind of cell, unit, clock gate and tree level, is in
+`power-r09-b`_.
 
 .. _place-corridor: place-corridor.rst
 .. _prototype-length: prototype-length.rst
@@ -66,3 +68,4 @@ that floorplan in its review (`floorplan-east`_).
 .. _timing-correlation: timing-correlation.rst
 .. _closure-r09: closure-r09.rst
 .. _release-1.0: release-1.0.rst
+.. _power-r09-b: power-r09-b.rst
