@@ -4,16 +4,28 @@ import sys
 
 # Each group's ports are compared, and the row shows the port with the
 # largest value in the block's own STA.
-GROUPS = [
-    ("stave link input", "setup", r"stave_(valid|index|i|q)\b"),
-    ("bus input", "setup", r"bus_in_"),
-    ("bus input", "hold", r"bus_in_"),
-    ("register port input", "setup", r"cfg_(req|write|addr|wdata)\b"),
-    ("angle port output", "clock_to_output_max", r"angle_"),
-    ("angle port output", "clock_to_output_min", r"angle_"),
-    ("bus output", "clock_to_output_max", r"bus_out_"),
-    ("bus output", "clock_to_output_min", r"bus_out_"),
-]
+GROUPS = {
+    "func": [
+        ("stave link input", "setup", r"stave_(valid|index|i|q)\b"),
+        ("bus input", "setup", r"bus_in_"),
+        ("bus input", "hold", r"bus_in_"),
+        ("register port input", "setup", r"cfg_(req|write|addr|wdata)\b"),
+        ("angle port output", "clock_to_output_max", r"angle_"),
+        ("angle port output", "clock_to_output_min", r"angle_"),
+        ("bus output", "clock_to_output_max", r"bus_out_"),
+        ("bus output", "clock_to_output_min", r"bus_out_"),
+    ],
+    # Under test_mode the resets reach their flops directly, so their
+    # recovery and removal checks show up as setup and hold.
+    "shift": [
+        ("scan input", "setup", r"scan_in\["),
+        ("scan input", "hold", r"scan_in\["),
+        ("scan output", "clock_to_output_max", r"scan_out\["),
+        ("scan output", "clock_to_output_min", r"scan_out\["),
+        ("reset", "setup", r"rst_"),
+        ("reset", "hold", r"rst_"),
+    ],
+}
 # The model carries setup, hold and one clock-to-output, the latest. Its
 # setup, hold and clock-to-output must agree with the block's STA within this.
 # The clock-to-output table is indexed by the load outside the block, but its
@@ -115,12 +127,16 @@ def model_value(arcs, check, clock, load):
 
 
 def main():
-    sdc, output, views = sys.argv[1], sys.argv[2], sys.argv[3:]
-    load = float(re.search(r"set_load\s+([0-9.]+)\s+\[all_outputs\]", open(sdc).read()).group(1))
+    mode, sdc, output, views = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
+    constraints = open(sdc).read()
+    load = float(re.search(r"set_load\s+([0-9.]+)\s+\[all_outputs\]", constraints).group(1))
+    constants = re.findall(r"^set_case_analysis\s+(\S+)\s+\[get_ports\s+(\w+)\]", constraints, flags=re.M)
     rows = []
     tree = []
     failures = []
     summary = []
+    if not constants:
+        failures.append(f"{sdc} holds no port by case analysis")
     residual = (0.0, "")
     for view in views:
         corner, liberty, sta = view.split(":")
@@ -135,6 +151,17 @@ def main():
                 latency[(name, check, clock)] = float(plain)
             else:
                 block[(name, check)] = (clock, float(plain), float(derated))
+
+        # Ports held by case analysis must not be timed in the model, so the
+        # chip's own constraints decide when they may change.
+        for value, name in constants:
+            if name not in pins:
+                failures.append(f"{corner}: the model has no pin {name}")
+            elif pins[name]:
+                failures.append(f"{corner}: {name} is held at {value} by case analysis but is timed in the model")
+            else:
+                summary.append(f"{corner}: {name} is held at {value} by case analysis and has no arc in the model, "
+                               f"{capacitance.get(name, 0.0) * 1000:.1f} fF")
 
         # what the model leaves out, over every port of the block's STA
         for check, label in (("setup", "OCV raises setup"), ("hold", "OCV raises hold"),
@@ -152,7 +179,7 @@ def main():
             summary.append(f"{corner}: the model's earliest clock-to-output, read at the outside load plus the pin's own, "
                            f"exceeds the block's by up to {max(early)[0]:.3f} ns ({max(early)[1]})")
 
-        for group, check, pattern in GROUPS:
+        for group, check, pattern in GROUPS[mode]:
             ports = [(name, values) for (name, kind), values in block.items()
                      if kind == check and re.match(pattern, name)]
             if not ports:
@@ -204,9 +231,10 @@ def main():
     def number(value):
         return "none" if value is None else f"{value:.3f}"
 
-    lines = [f"# aoa_top: Liberty models against the block's own STA on the extracted layout, written by views/compare.py",
+    lines = [f"# aoa_top, {mode} mode: Liberty models against the block's own STA on the extracted layout, written by views/compare.py",
              f"# ns from the edge at the block's clock pin; outputs loaded with {load * 1000:.0f} fF; "
              f"no uncertainty; 'STA OCV' adds the SDC's 5% derates, 'OCV max' is their largest effect in the group",
+             "# The models carry no OCV (write_timing_model sets the derates aside) and are compared with the STA without it.",
              "",
              f"{'group':<20} {'check':<21} {'worst port':<18} {'corner':<16} {'Liberty':>8} {'STA':>8} "
              f"{'diff':>7} {'STA OCV':>8} {'OCV max':>8}  largest diff in group"]

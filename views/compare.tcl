@@ -1,4 +1,4 @@
-# Port timing and clock insertion delay of aoa_top at one corner, from its own STA on the extracted layout
+# Port timing and clock insertion delay of aoa_top in one mode at one corner, from its own STA on the extracted layout
 source $::env(FLOW_DIR)/settings.tcl
 set_thread_count $threads
 set corner $::env(CORNER)
@@ -18,10 +18,17 @@ read_spef $::env(SPEF)
 # Port delays of 0 from the edge at the clock port, and no uncertainty, so
 # the slack gives the same setup, hold and clock-to-output as the model.
 set_clock_uncertainty 0 [all_clocks]
-set ports {
-  clk_dsp {stave_valid stave_index* stave_i* stave_q* bus_in_* angle_ready} {stave_ready bus_out_* angle_valid angle_sin* angle_weight* angle_residual* angle_baseline* angle_last}
-  clk_cfg {cfg_req cfg_write cfg_addr* cfg_wdata*} {cfg_ack cfg_rdata*}
+set mode_ports {
+  func {
+    clk_dsp {stave_valid stave_index* stave_i* stave_q* bus_in_* angle_ready} {stave_ready bus_out_* angle_valid angle_sin* angle_weight* angle_residual* angle_baseline* angle_last}
+    clk_cfg {cfg_req cfg_write cfg_addr* cfg_wdata*} {cfg_ack cfg_rdata*}
+  }
+  shift {
+    clk_dsp {rst_dsp_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
+    clk_cfg {rst_cfg_n scan_in[7]} {scan_out[7]}
+  }
 }
+set ports [dict get $mode_ports $::env(MODE)]
 foreach {clock inputs outputs} $ports {
   set_input_delay 0 -clock $clock [get_ports $inputs]
   set_output_delay 0 -clock $clock [get_ports $outputs]

@@ -1,6 +1,7 @@
-# Liberty timing model of aoa_top at one corner, functional mode
+# Liberty timing model of aoa_top in one mode at one corner
 source $::env(FLOW_DIR)/settings.tcl
 set_thread_count $threads
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set role [lindex [split $corner _] 0]
 
@@ -13,12 +14,14 @@ foreach lib $macro_libs($role) {
 read_db $::env(LAYOUT_ODB)
 read_spef $::env(SPEF)
 
-# The constraints are the functional ones without set_driving_cell, because
-# the model would count the clock port's driver into every arc.
+# The constraints are the mode's without set_driving_cell, because the model
+# would count the clock port's driver into every arc. Note that
+# write_timing_model sets the SDC's derates aside while it times the block, so
+# the model carries no OCV however the derates are given.
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 
-write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $::env(LIBERTY).tmp
+write_timing_model -library_name $::env(TOP)_${mode}_$corner -cell_name $::env(TOP) $::env(LIBERTY).tmp
 
 # Finishing touches
 # The model lists the supply ports as plain inputs and gives the summed cell
@@ -57,8 +60,9 @@ if {![string length $maps]} {
 regsub {\n  nom_voltage +: [0-9.]+;\n} $text "&$maps" text
 
 # The first line names the generator, as for every generated file.
+set title [dict get {func "functional mode" shift "scan shift mode"} $mode]
 set out [open $::env(LIBERTY).tmp w]
-puts $out "/* $::env(TOP) at $corner, functional mode, written by views/liberty.tcl with write_timing_model from the final layout */"
+puts $out "/* $::env(TOP), $title, $corner: written by views/liberty.tcl with write_timing_model from the final layout */"
 puts -nonewline $out $text
 close $out
 file rename -force $::env(LIBERTY).tmp $::env(LIBERTY)
