@@ -46,7 +46,7 @@ include $(VIEWS_DIR)/lef.mk
 include $(VIEWS_DIR)/liberty.mk
 include $(VIEWS_DIR)/sdc.mk
 
-.PHONY: all gds lef netlist spef liberty sdc check kit-timing handoff faults faults-base faults-lef faults-liberty faults-sdc clean-views
+.PHONY: all gds lef netlist spef liberty sdc check kit-timing ocv-probe handoff faults faults-base faults-lef faults-liberty faults-sdc clean-views
 .DELETE_ON_ERROR:
 
 all: gds lef netlist spef liberty sdc check
@@ -88,6 +88,24 @@ $(VIEWS_WORK)/kit_%.tsv: $(SPEFS) $(LAYOUT_ODB) $(VIEWS_DIR)/kit_timing.tcl $(FU
 	  SDC=$(ROOT)/constraints/aoa_$(word 1,$(subst _, ,$*)).sdc \
 	  SPEF=$(VIEWS_BUILD)/$(TOP)_$(if $(filter slow,$(word 2,$(subst _, ,$*))),$(SLOW),$(FAST)).spef KIT_TSV=$@ \
 	  $(OPENROAD) -exit -no_init $(VIEWS_DIR)/kit_timing.tcl)
+
+# Whether write_timing_model honours derates: the functional slow model again,
+# from its SDC with the derates raised to 1.5 late and 0.5 early.
+OCV_PROBE := $(VIEWS_WORK)/ocv_probe
+ocv-probe: $(VIEWS_BUILD)/$(TOP)_func_$(SLOW).lib $(VIEWS_WORK)/model_func.sdc
+	@mkdir -p $(OCV_PROBE)
+	sed -e 's/^\(set_timing_derate -late .*\) 1\.05$$/\1 1.5/' -e 's/^\(set_timing_derate -early .*\) 0\.95$$/\1 0.5/' \
+	  $(VIEWS_WORK)/model_func.sdc > $(OCV_PROBE)/model_func.sdc
+	test $$(grep -c -e '^set_timing_derate -late .* 1\.5$$' -e '^set_timing_derate -early .* 0\.5$$' $(OCV_PROBE)/model_func.sdc) -eq 4
+	MODE=func CORNER=$(SLOW) SPEF=$(VIEWS_BUILD)/$(TOP)_$(SLOW).spef MODEL_SDC=$(OCV_PROBE)/model_func.sdc \
+	  LIBERTY=$(OCV_PROBE)/$(TOP)_func_$(SLOW).lib $(OPENROAD) -exit -no_init $(VIEWS_DIR)/liberty.tcl > $(OCV_PROBE)/liberty.log 2>&1
+	@if cmp -s $(OCV_PROBE)/$(TOP)_func_$(SLOW).lib $(VIEWS_BUILD)/$(TOP)_func_$(SLOW).lib; then \
+	  echo "ocv-probe: the model with derates of 1.5 and 0.5 equals the built one, so write_timing_model leaves derates out" \
+	    | tee $(OCV_PROBE)/result.txt; \
+	else \
+	  echo "ocv-probe: the model with derates of 1.5 and 0.5 differs from the built one, so write_timing_model honours derates" \
+	    | tee $(OCV_PROBE)/result.txt; \
+	fi
 
 # Each check of the views must reject a bad input with its own message.
 faults: faults-base faults-lef faults-liberty faults-sdc
