@@ -61,7 +61,7 @@ signoff: gds
 # hand-off views of the final layout (GDS, LEF, netlist and scan chains,
 # Liberty and SPEF at both corners, SDC by mode) into build/views
 views:
-	$(MAKE) -C views all kit-timing ocv-probe THREADS=$(THREADS)
+	$(MAKE) -C views all kit-timing scan-settle ocv-probe THREADS=$(THREADS)
 
 # The committed hand-off: the views of build/views that go into git, and a
 # manifest of all of them with the run's name and commit.

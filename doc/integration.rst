@@ -19,42 +19,94 @@ Views
 -----
 
 ``make views`` writes every view into ``build/views`` from the final layout
-of ``make signoff``. The scripts are in ``views/``, one for each view.
+of ``make signoff``, which builds them before its sign-off run. The scripts
+are in ``views/``, one for each view, and each view is checked as it is
+built. The views that a chip team reads as text are committed in
+``handoff/``, where sign-off holds each one equal to a fresh build. The
+others stay out of git, and ``handoff/manifest.txt`` gives the size and
+SHA-256 sum of every file with the run and commit that built them.
 
-=======================================  ==========================================  ===================================
-File                                     Contents                                    Corners
-=======================================  ==========================================  ===================================
-``aoa_top.gds``                          layout with the SRAM layouts merged         \-
-``aoa_top.lef``                          abstract: outline, pins, obstructions       \-
-``aoa_top.v``, ``aoa_top.pg.v``          scan-inserted netlist, without fill cells;  \-
-                                         the second with supply connections (LVS)
-``aoa_top_scan.txt``,                    scan chains: ports, clock, length, and      \-
-``aoa_top_scan_order.tsv``               the order of the flops
-``aoa_top_slow_1p08V_125C.lib``,         Liberty timing model, functional mode       slow: 1.08 V, 125 C;
-``aoa_top_fast_1p32V_m40C.lib``                                                      fast: 1.32 V, -40 C
-``aoa_top_slow_1p08V_125C.spef``,        parasitics of every net                     slow and fast
-``aoa_top_fast_1p32V_m40C.spef``
-``aoa_top_func.sdc``,                    the block's constraints in functional       \-
-``aoa_top_shift.sdc``                    mode and scan shift
-``liberty_check.txt``                    the Liberty models against the block's      slow and fast
-                                         own STA
-=======================================  ==========================================  ===================================
+=========================================  ==========================================  ========================  ==========
+File                                       Contents                                    Corners                   In git
+=========================================  ==========================================  ========================  ==========
+``aoa_top.lef``                            abstract: outline, pins with antenna        \-                        yes
+                                           figures, obstructions
+``aoa_top_func_<corner>.lib``              Liberty timing model, functional mode       slow and fast             yes
+``aoa_top_shift_<corner>.lib``             Liberty timing model, scan shift            slow and fast             yes
+``aoa_top_func_<corner>.sdc``,             the block's constraints by mode, with       slow and fast             yes
+``aoa_top_shift_<corner>.sdc``             every figure resolved for the corner
+``aoa_top_scan.txt``,                      scan chains: ports, clock, length, and      \-                        yes
+``aoa_top_scan_order.tsv``                 the order of the flops
+``aoa_top.gds``                            layout with the SRAM layouts merged         \-                        no
+``aoa_top.v``, ``aoa_top.pg.v``            scan-inserted netlist, without fill cells;  \-                        no
+                                           the second with supply connections (LVS)
+``aoa_top_<corner>.spef``                  parasitics of every net                     slow and fast             no
+=========================================  ==========================================  ========================  ==========
 
-The SRAM libraries at the fast corner are characterized at -55 C, the
-standard cells at -40 C. The GDS is the flow's own stream, checked against
-the DEF (outline, one layout for every placed cell, both SRAM layouts,
-nothing on TopMetal2). The SPEF comes from the same extraction as sign-off
-(the kit's OpenRCX rules, sign-off's resistance per via cut) and is equal to
-sign-off's own. The nominal capacitances are scaled by the SPEF's unit line,
-``*C_UNIT 1.12 PF`` at the slow corner and ``0.88 PF`` at the fast one, which
-the reader must honour. GDS, netlists and SPEF are not committed.
+The corners are ``slow_1p08V_125C`` (1.08 V, 125 C) and ``fast_1p32V_m40C``
+(1.32 V, -40 C). The SRAM libraries at the fast corner are characterized at
+-55 C, the standard cells at -40 C. Beside the views, ``build/views`` holds
+the reports of their checks: ``aoa_top_lef.txt`` (pins, antenna figures,
+straps), ``liberty_func_check.txt`` and ``liberty_shift_check.txt`` (the
+models against the block's own STA), ``aoa_top_sdc_check.txt`` (the SDC
+views against the project's constraints) and ``kit_liberty_timing.txt``
+(the block's timing under the kit's own cell Liberty, see below).
+
+The GDS is the flow's own stream, checked against the DEF (outline, one
+layout for every placed cell, both SRAM layouts, nothing on TopMetal2). The
+SPEF comes from the same extraction as sign-off (the kit's OpenRCX rules,
+sign-off's resistance per via cut) and is equal to sign-off's own. The
+nominal capacitances are scaled by the SPEF's unit line, ``*C_UNIT 1.12 PF``
+at the slow corner and ``0.88 PF`` at the fast one, which the reader must
+honour.
 
 Each Liberty model is written by ``write_timing_model`` in a timer session
-with one corner, from the functional constraints without their
+with one corner, from the mode's constraints without their
 ``set_driving_cell`` and ``set_load`` lines. A driver on the clock port would
 be counted into every arc (0.1 to 0.3 ns at the slow corner in run r08-d),
 and a load read before the model is made stays in its clock-to-output. The
 supply ports are written as ``pg_pin`` groups and the area is the outline's.
+
+The block's own constraints measure the port budgets from the mean clock
+arrival at its registers, which a tool finds only in the layout. Each SDC
+view therefore writes the port delays as plain numbers for its corner: the
+budget plus the late clock arrival at the reference register for ``-max``,
+and the early arrival for ``-min``, both with the 5% derates, as the timer
+adds them. The first lines of each file name the register and its arrivals.
+Nothing is sourced and no variable is left, and the check times every view
+in a bare ``sta`` session with the netlist and SPEF of its corner, which
+gives the worst slack of every port group within 1 ps of the project's own
+constraints on the layout.
+
+Standard cells and their Liberty
+--------------------------------
+
+The flow and sign-off read the standard cells from the Liberty files of the
+OpenROAD flow platform for IHP SG13G2, and the models and SDC views come
+from the same files. The kit's own revision of these files gives every input
+pin a capacitance range, whose upper end the timer takes for late arrivals
+and lower end for early ones, so the block times slower with it. On the
+final layout of run r09-b, with sign-off's SPEF and the same constraints
+(``make -C views kit-timing``):
+
+======  ======  =====  ==============  =========  ==========================================
+Mode    Corner  Check  Platform (ns)   Kit (ns)   Worst endpoint with the kit's Liberty
+======  ======  =====  ==============  =========  ==========================================
+func    slow    setup  +0.139          -0.137     ``u_cross_lane.qi_part[78]_reg/D``
+func    slow    hold   +0.217          +0.152     ``u_fit_loop.error_valid_reg/SCD``
+func    fast    setup  +2.587          +2.555     ``u_bus_pipe.u_cg_first.u_cell/GATE``
+func    fast    hold   +0.077          +0.038     ``u_band_table.active_sel_reg/SCD``
+shift   slow    setup  +5.498          +5.493     ``u_cfg_regs.u_sync_status.sync_first[0]_reg/D``
+shift   slow    hold   +0.217          +0.152     ``u_fit_loop.error_valid_reg/SCD``
+shift   fast    setup  +6.632          +6.629     ``u_cfg_regs.u_sync_status.sync_first[0]_reg/D``
+shift   fast    hold   +0.077          +0.038     ``u_band_table.active_sel_reg/SCD``
+======  ======  =====  ==============  =========  ==========================================
+
+The platform's column equals sign-off's figures. Under the kit's revision
+the functional mode misses setup at the slow corner by 0.137 ns (TNS
+-0.451 ns) on the cross lane's product path, and every other check holds. A
+top that times the block flat with the kit's files sees those misses, so it
+should read the platform's files for this block, as the models do.
 
 Placing the block
 -----------------
@@ -79,6 +131,31 @@ resets, test ports
 
 Bus in and bus out face each other across the block, so the imaging block's
 bus continues straight on the east side.
+
+Antennas
+--------
+
+Every signal pin that reaches a cell inside the block carries the kit's
+antenna figures of what it reaches, on the pin's layer, taken from the cell
+LEF figures that the layout holds. An input pin has ``ANTENNAGATEAREA``, the
+sum of the gate areas on its net (the port buffer, a hold delay cell, or for
+``clk_dsp`` the tree's first buffers), and ``ANTENNADIFFAREA`` where the
+flow put antenna diodes on the net (104 inputs, 125 diodes). An output pin
+has the ``ANTENNADIFFAREA`` of its driver. In run r09-b the gate areas range
+from 0.1092 um2 (``angle_ready`` and 298 other inputs) to 2.3894 um2
+(``clk_dsp``), and the diffusion areas from 0.7068 um2 to 6.0462 um2.
+
+The nine write-data inputs that no register reads (``cfg_wdata[3]`` to
+``[7]`` and ``[12]`` to ``[15]``, see the register map in `Espinho-AOA
+interface`) connect to nothing inside the block and carry no figures. The
+LEF check names them and fails on any other pin without its figures.
+
+The abstract gives no metal areas of the block's own wires from a pin to its
+gates, so the top's check counts only the top's metal against them. A diode
+that the block joins above the pin's layer protects the net only once that
+layer is drawn, so the top's check of a diffusion area is optimistic on the
+lower layers. OpenROAD's checker takes each pin's largest figure whatever
+its layer, and other tools may apply a figure to its named layer only.
 
 Power
 -----
@@ -130,19 +207,31 @@ Timing in the top
 
 The Liberty models carry setup and hold at every input and one
 clock-to-output at every output, all from the edge at the clock pin, and a
-table of clock-to-output against the load outside the block. With no
-uncertainty and no derates, ``views/compare.py`` finds them equal to the
-block's own STA on its extracted layout within 1 ps (``liberty_check.txt``),
-and ``make views`` fails beyond 10 ps. Three things are not in the models:
+table of clock-to-output against the load outside the block. The functional
+models time the stave link, bus, angle port and register port; the shift
+models time the scan ports and the resets, which ``test_mode`` routes past
+their synchronizers in shift, with recovery and removal arcs. With no
+uncertainty and no derates, ``views/compare.py`` finds every compared
+figure equal to the block's own STA on its extracted layout within 1 ps
+(``liberty_func_check.txt``, ``liberty_shift_check.txt``), and ``make
+views`` fails beyond 10 ps. Three things are not in the models:
 
 * On-chip variation. The block is signed off with 5% derates on cells and
-  wires. The top's cell derate scales the models' clock-to-output, but not
-  their setup and hold, which the derates raise by the margins in the
-  figures table.
+  wires, but ``write_timing_model`` sets the constraints' derates aside
+  while it times the block, so the models hold the figures without them
+  (``make -C views ocv-probe`` writes a model with derates of 1.5 and 0.5
+  and finds it equal to the built one). The top must therefore derate the
+  models' clock-to-output with its own 5% cell derate, which reproduces the
+  block's figure with OCV, and keep the setup and hold margins of the
+  figures table at the block's inputs, since a derate on the instance does
+  not reach them. The margins differ from port to port, up to 0.20 ns of
+  setup and 0.14 ns of hold at the slow corner in functional mode, and 0.23
+  and 0.15 ns at the resets in shift. The check reports give the block's own
+  figure with OCV beside the model's for every group.
 * The earliest clock-to-output. The models give one clock-to-output for
   each output, the latest. In run r09-b no output's earliest path was
-  shorter than that (``liberty_check.txt``), so hold behind the outputs
-  reads the same from the models as flat.
+  shorter than that (``liberty_func_check.txt``), so hold behind the
+  outputs reads the same from the models as flat.
 * The port wire inside the block. The clock-to-output table is indexed by
   the load outside, while the output buffer also drives its own wire to the
   pin (up to 22 fF, the pin's capacitance in the model). The top must
@@ -152,9 +241,22 @@ and ``make views`` fails beyond 10 ps. Three things are not in the models:
 
 The top keeps those margins at the block's ports, or times the block flat:
 its netlist with the SPEF of the corner, read with ``read_spef -path`` on the
-block's instance, and its SDC for the block's own paths. The models cover
-functional mode only, so scan shift is timed with the shift constraints on
-the netlist and SPEF.
+block's instance, and the SDC view of the mode and corner for the block's
+own paths.
+
+Neither mode's model has an arc for ``scan_en`` or ``test_mode``, because
+both modes hold them constant. Their pins load the top with 86.7 fF
+(``scan_en``) and 4.0 fF (``test_mode``) at the slow corner. The shift
+constraints with that case analysis lifted (``make -C views scan-settle``,
+``scan_settle.txt``, run r09-b) give what the top must keep: ``scan_en``
+stable at the pin from
+5.54 ns before a ``clk_dsp`` edge and 4.43 ns before a ``clk_cfg`` edge
+(slow corner, with OCV) until 0.07 ns after it (fast corner). A change in the
+middle of a 40 ns shift cycle therefore has room to spare, while a change
+between capture cycles at 7.27 ns leaves about 1.6 ns of the period and must
+be timed flat. ``test_mode`` reaches the reset pins of every flop through the
+bypass, so it is static: set while the clocks are stopped or the resets
+asserted, and held for the whole test, and 0 in functional mode.
 
 Bus stages
 ----------
@@ -198,6 +300,8 @@ Signal                               Shift
 
 The chains are traced in the final layout when the views are built, and
 ``aoa_top_scan_order.tsv`` gives the order of the flops from ``scan_in``.
+The shift models time the scan ports and the resets at 40 ns, and
+``scan_en`` and ``test_mode`` are held as in Timing in the top.
 
 What the top provides
 ---------------------
@@ -211,9 +315,8 @@ What the top provides
   patterns. The SRAMs are no part of the chains.
 * Memory test, if wanted. The SRAM BIST inputs are tied inactive inside the
   block, ``A_DLY`` and ``B_DLY`` tied to 1, and no BIST port is brought out.
-* Antenna protection of the top's long nets into the block's inputs. The
-  abstract carries no antenna areas, so the top's antenna check does not see
-  the gates behind the block's pins.
+* Antenna protection of the top's long nets into the block's inputs, against
+  the gate and diffusion areas in the abstract (Antennas, above).
 * Metal fill. The block's layout, SRAMs included, holds none.
 * Power planning with the block's own figure. The models carry no power.
 
@@ -223,8 +326,8 @@ Figures
 Figures of run r09-b and of the sign-off run on it. Timing is from the
 Liberty models and from the block's own STA with its 5% OCV, in ns from the
 edge at the block's clock pin, at the port that needs most in each group, with
-15 fF on outputs and no uncertainty. ``build/views/liberty_check.txt`` holds
-the full comparison.
+15 fF on outputs and no uncertainty. ``build/views/liberty_func_check.txt``
+and ``liberty_shift_check.txt`` hold the full comparison.
 
 ==================================================  =======================  =======================
 Figure                                              Slow (1.08 V, 125 C)     Fast (1.32 V, -40 C)
@@ -245,6 +348,11 @@ Bus output clock-to-output (``bus_out_data[3]``,    2.918, block 2.928       1.2
 fast: ``bus_out_valid``)
 Setup margin for OCV, largest at a data input       0.20 ns                  0.08 ns
 Hold margin for OCV, largest at a data input        0.14 ns                  0.06 ns
+Shift: scan input setup (``scan_in[7]``)            -0.218, with OCV -0.167  -0.139, with OCV -0.117
+Shift: scan input hold (``scan_in[2]``)             1.040, with OCV 1.154    0.548, with OCV 0.597
+Shift: clock-to-output (``scan_out[5]``)            3.569, block 3.576       1.439, block 1.441
+Shift: reset recovery (``rst_dsp_n``)               1.538, with OCV 1.771    0.441, with OCV 0.494
+Shift: reset removal (``rst_dsp_n``)                0.531, with OCV 0.681    0.340, with OCV 0.405
 ==================================================  =======================  =======================
 
 ==================================================  ===========================================================

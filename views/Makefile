@@ -46,7 +46,7 @@ include $(VIEWS_DIR)/lef.mk
 include $(VIEWS_DIR)/liberty.mk
 include $(VIEWS_DIR)/sdc.mk
 
-.PHONY: all gds lef netlist spef liberty sdc check kit-timing ocv-probe handoff faults faults-base faults-lef faults-liberty faults-sdc clean-views
+.PHONY: all gds lef netlist spef liberty sdc check kit-timing scan-settle ocv-probe handoff faults faults-base faults-lef faults-liberty faults-sdc clean-views
 .DELETE_ON_ERROR:
 
 all: gds lef netlist spef liberty sdc check
@@ -88,6 +88,20 @@ $(VIEWS_WORK)/kit_%.tsv: $(SPEFS) $(LAYOUT_ODB) $(VIEWS_DIR)/kit_timing.tcl $(FU
 	  SDC=$(ROOT)/constraints/aoa_$(word 1,$(subst _, ,$*)).sdc \
 	  SPEF=$(VIEWS_BUILD)/$(TOP)_$(if $(filter slow,$(word 2,$(subst _, ,$*))),$(SLOW),$(FAST)).spef KIT_TSV=$@ \
 	  $(OPENROAD) -exit -no_init $(VIEWS_DIR)/kit_timing.tcl)
+
+# Setup and hold of scan_en and test_mode at the pins, for the integration notes
+SCAN_SETTLE := $(foreach corner,$(CORNERS),$(VIEWS_WORK)/scan_settle_$(corner).tsv)
+
+scan-settle: $(VIEWS_BUILD)/scan_settle.txt
+
+$(VIEWS_BUILD)/scan_settle.txt: $(SCAN_SETTLE)
+	{ echo "# corner, OCV, port, clock, setup and hold in ns at the pin from the edge at the clock pin, written by views/scan_settle.tcl"; \
+	  cat $(SCAN_SETTLE); } > $@
+	test $$(grep -vc '^#' $@) -eq 16
+
+$(VIEWS_WORK)/scan_settle_%.tsv: $(VIEWS_BUILD)/$(TOP)_%.spef $(VIEWS_WORK)/compare_shift.sdc $(LAYOUT_ODB) $(VIEWS_DIR)/scan_settle.tcl $(SETTINGS)
+	$(call run,scan_settle_$*,CORNER=$* SPEF=$< COMPARE_SDC=$(VIEWS_WORK)/compare_shift.sdc SETTLE_TSV=$@ \
+	  $(OPENROAD) -exit -no_init $(VIEWS_DIR)/scan_settle.tcl)
 
 # Whether write_timing_model honours derates: the functional slow model again,
 # from its SDC with the derates raised to 1.5 late and 0.5 early.
