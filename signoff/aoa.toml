@@ -87,3 +87,24 @@ scheme = "other"
 from = ["rst_dsp_n", "rst_cfg_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in shift, and the tester holds both resets inactive"
+
+# hand-off views, each held equal to the one that make views has just built
+[[rebuilt]]
+committed = "handoff/aoa_top.lef"
+built = "build/views/aoa_top.lef"
+
+[[rebuilt]]
+committed = "handoff/aoa_top_*.lib"
+built = "build/views/aoa_top_*.lib"
+
+[[rebuilt]]
+committed = "handoff/aoa_top_*.sdc"
+built = "build/views/aoa_top_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/aoa_top_scan.txt"
+built = "build/views/aoa_top_scan.txt"
+
+[[rebuilt]]
+committed = "handoff/aoa_top_scan_order.tsv"
+built = "build/views/aoa_top_scan_order.tsv"
