@@ -47,6 +47,8 @@ def main():
 
     lines = [f"# aoa_top hand-off manifest, written by views/manifest.py",
              f"# run {options.run}, commit {options.commit}",
+             "# The committed files lie beside this one. The kept-out ones are rebuilt into build/views by",
+             "# make signoff at that commit, and make handoff RUN=NAME writes this manifest again.",
              "#",
              "# kind       size_bytes  sha256                                                            file"
              + (f"  same as {label}" if label else "")]
