@@ -34,11 +34,47 @@ puts "SRAM clock pins: [llength [concat {*}[dict values $sram_pins]]] on [dict s
 # clock trees
 # The kit's fanout limit of 8 binds clock nets too, so clusters hold 8 sinks at most.
 set start [clock seconds]
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -tree_buf $cts_tree_buffer \
+  -sink_clustering_buffer $cts_sink_buffer -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets -dont_use_dummy_load
 puts "clock_tree_synthesis: [expr {[clock seconds] - $start}] s"
+
+# Loads of a clock net, and the net that a tree cell drives
+proc tree_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc driven_net {iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {^sg13g2_(buf|slgcp)} [[$inst getMaster] getName]]} {
+    return ""
+  }
+  foreach other [$inst getITerms] {
+    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+      return [$other getNet]
+    }
+  }
+  return ""
+}
+
+# leaf buffers
+set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+set leaf_count 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set loads [tree_loads [[$inst findITerm X] getNet]]
+  set registers [lmap iterm $loads {
+    expr {[driven_net $iterm] eq "" && ![[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}
+  }]
+  if {[llength $loads] && [llength $registers] == [llength $loads]} {
+    $inst swapMaster $leaf_master
+    incr leaf_count
+  }
+}
+puts "leaf buffers: $leaf_count swapped to $clock_leaf_buffer"
 
 # The timer's pins of database pins, found by name without the database's escapes
 proc sta_pins {iterms} {
@@ -143,81 +179,98 @@ proc delay_pins {iterms count} {
   }
 }
 
-# balance point of a register: the clock gate ahead of it, or for ungated
-# registers the first pin of their branch on the clock port's net
-proc balance_point {iterm} {
-  set net [$iterm getNet]
-  set point ""
-  while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]]} {
-      return $point
-    }
-    set driver [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]
-    if {[llength $driver] != 1} {
-      return ""
-    }
-    set inst [[lindex $driver 0] getInst]
-    set input [$inst findITerm CLK]
-    if {$input ne "NULL"} {
-      return $input
-    }
-    set point [$inst findITerm A]
-    set net [$point getNet]
+# register latencies below a load pin of the tree, kept per net for the round
+proc latencies_below {iterm} {
+  global register_latency net_latencies
+  if {[dict exists $register_latency $iterm]} {
+    return [list [dict get $register_latency $iterm]]
   }
-  return ""
+  set net [driven_net $iterm]
+  if {$net eq ""} {
+    return {}
+  }
+  if {![dict exists $net_latencies $net]} {
+    set values {}
+    foreach load [tree_loads $net] {
+      lappend values {*}[latencies_below $load]
+    }
+    dict set net_latencies $net $values
+  }
+  return [dict get $net_latencies $net]
+}
+
+# Each load that leads the target by whole steps gets them in a chain of
+# its own. The count follows from the latest register below the load and is
+# rounded down, so no register passes the target, and the subtree is then
+# balanced in turn with the shift that the chain adds. A chain is never
+# shared by several loads, because its last cell would then drive them all
+# and come out up to two steps slow.
+proc balance_net {net shift target} {
+  global step chains
+  foreach load [tree_loads $net] {
+    set values [latencies_below $load]
+    if {![llength $values]} {
+      continue
+    }
+    set count [expr {max(0, int(($target - $shift - [tcl::mathfunc::max {*}$values]) / $step))}]
+    set below [driven_net $load]
+    if {$below ne ""} {
+      balance_net $below [expr {$shift + $count * $step}] $target
+    }
+    if {$count} {
+      delay_pins [list $load] $count
+      if {$shift == 0.0} {
+        lappend chains [list $load $count [tcl::mathfunc::max {*}$values]]
+      }
+    }
+  }
 }
 
 # tree balance
-# The tree builder balances the clock gates' inputs, not the registers below
-# them, so gated branches differ by up to half a nanosecond at the slow
-# corner. Delay buffers ahead of each early gate, or ahead of the ungated
-# branch, bring every group to the latest one. A group gets only the whole
-# steps that it still lacks, and each group's step is measured after its
-# first buffers, so that none overshoots.
+# The tree builder leaves the registers of one clock gate up to a quarter of
+# a nanosecond apart, because some hang one buffer above their neighbours,
+# and the gates' branches up to 0.8 ns apart at the slow corner. Every
+# clock is brought to its latest register of the first round from the top
+# down: a delay chain goes in at the highest pin of the tree whose registers
+# all lead that target by a whole step. The target stays fixed, so that a
+# chain that comes out slow does not raise it for the next round, and the
+# step is measured on the latest register behind each chain of a round.
 set step $clock_delay_step
-set group_steps {}
-set previous {}
-foreach round {1 2 3 4 5 6} {
-  set groups {}
+set chains {}
+set targets {}
+foreach round {1 2 3 4} {
+  set register_latency {}
   dict for {clock items} [register_latencies slow] {
+    set values {}
     foreach item $items {
       lassign $item pin latency
-      set point [balance_point [sta::sta_to_db_pin $pin]]
-      if {$point eq ""} {
-        error "no balance point for [get_full_name $pin]"
-      }
-      dict lappend groups $clock $point $latency
+      dict set register_latency [sta::sta_to_db_pin $pin] $latency
+      lappend values $latency
     }
-  }
-  set planned {}
-  dict for {clock points} $groups {
-    set means {}
-    dict for {point latencies} $points {
-      dict set means $point [mean $latencies]
-      if {[dict exists $previous $point]} {
-        lassign [dict get $previous $point] before count
-        dict set group_steps $point [expr {max(0.02, ([mean $latencies] - $before) / $count)}]
-      }
+    if {$round == 1} {
+      dict set targets $clock [tcl::mathfunc::max {*}$values]
     }
-    set target [tcl::mathfunc::max {*}[dict values $means]]
-    puts [format "balance round %d, %s: %d groups, means %.3f to %.3f ns" $round $clock \
-      [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] $target]
-    dict for {point value} $means {
-      set own [expr {[dict exists $group_steps $point] ? [dict get $group_steps $point] : $step}]
-      dict set planned $point [list $value [expr {int(($target - $value) / $own + 0.2)}]]
-    }
+    puts [format "balance round %d, %s: %d registers, %.3f to %.3f ns" $round $clock [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   }
-  if {[dict size $group_steps]} {
-    set step [lindex [lsort -real [dict values $group_steps]] [expr {[dict size $group_steps] / 2}]]
+  set net_latencies {}
+  if {[llength $chains]} {
+    set steps [lmap chain $chains {
+      lassign $chain load count before
+      expr {max(0.02, ([tcl::mathfunc::max {*}[latencies_below $load]] - $before) / $count)}
+    }]
+    set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
   }
-  set previous {}
-  dict for {point item} $planned {
-    if {[lindex $item 1] > 0 && $round < 6} {
-      delay_pins [list $point] [lindex $item 1]
-      dict set previous $point $item
-    }
+  if {$round == 4} {
+    break
   }
-  if {![dict size $previous]} {
+  set chains {}
+  set before $delay_count
+  dict for {clock target} $targets {
+    balance_net [[$block findBTerm $clock] getNet] 0.0 $target
+  }
+  puts [format "balance round %d: %d delay buffers at %.3f ns" $round [expr {$delay_count - $before}] $step]
+  if {$delay_count == $before} {
     break
   }
   detailed_placement

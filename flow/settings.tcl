@@ -142,16 +142,23 @@ set sync_first_stages {*.sync_first* *.reset_first_reg}
 # than the routed and extracted tree (run r08-c), so the SRAM clock lead
 # grew from 1.0 to 1.2 ns after routing.
 set clock_wire_layers {Metal3 Metal4}
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4}
+set cts_root_buffer sg13g2_buf_4
+set cts_tree_buffer sg13g2_buf_4
+set cts_sink_buffer sg13g2_buf_4
 set cts_cluster_size 8
-set cts_cluster_diameter 60
+set cts_cluster_diameter 100
 set cts_buffer_distance 200
+# Tree buffers that drive register clock pins alone are swapped for this
+# cell after the tree is built. The tree builder puts its root buffer there
+# as well as at the head of every tree, where a cell this small slows the
+# whole tree.
+set clock_leaf_buffer sg13g2_buf_2
 set sram_clock_pins {A_CLK B_CLK}
 set sram_clock_buffer sg13g2_buf_8
-set clock_split_buffer sg13g2_buf_8
-set clock_delay_cell sg13g2_buf_2
-set clock_delay_step 0.15
+set clock_split_buffer sg13g2_buf_4
+set clock_delay_cell sg13g2_buf_1
+set clock_delay_step 0.10
 set sram_clock_lead 1.0
 set sram_clock_lead_tolerance 0.15
 # Setup is repaired with a margin, because detailed routing, the ECO's new
