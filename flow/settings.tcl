@@ -161,6 +161,8 @@ set clock_delay_cell sg13g2_buf_1
 set clock_delay_step 0.10
 set sram_clock_lead 1.0
 set sram_clock_lead_tolerance 0.15
+# skew of each clock at the slow corner, max minus min register latency
+set clock_skew_limit 0.25
 # Setup is repaired with a margin, because detailed routing, the ECO's new
 # wires and sign-off's own extraction moved single paths by 0.05 to 0.3 ns
 # (runs r08-a and r08-b). Hold gets more margin after routing, where the

@@ -59,6 +59,15 @@ check-faults: build/checks/faults/topmetal2_box.gds check-monitor-fault
 	$(MAKE) measure-layout MEASURE_ODB=build/flow/place.odb MEASURE_DIR=build/checks/faults/measure > build/checks/faults/measure.log 2>&1 || true
 	grep -q 'FAIL: .* clock pins hang on a clock port without a tree' build/checks/faults/measure.log
 	grep -q 'measure_layout: FAIL' build/checks/faults/measure.log
+	rm -rf build/checks/faults/tight_flow && mkdir -p build/checks/faults/tight_flow
+	for file in flow/*; do ln -s $(CURDIR)/$$file build/checks/faults/tight_flow/; done
+	rm build/checks/faults/tight_flow/settings.tcl
+	sed -e 's/^set clock_skew_limit .*/set clock_skew_limit 0.01/' -e 's/^set sram_clock_lead_tolerance .*/set sram_clock_lead_tolerance 0.001/' \
+	  flow/settings.tcl > build/checks/faults/tight_flow/settings.tcl
+	FLOW_DIR=$(CURDIR)/build/checks/faults/tight_flow FLOW_BUILD=$(CURDIR)/build/flow ROOT=$(CURDIR) LAYOUT_ODB=$(MEASURE_ODB) \
+	  MEASURE_DIR=build/checks/faults/tight openroad -exit -no_init scripts/measure_layout.tcl > build/checks/faults/tight.log 2>&1 || true
+	grep -q 'FAIL: clk_dsp skew .* at the slow corner exceeds 0.01 ns' build/checks/faults/tight.log
+	grep -q 'FAIL: SRAM clock lead .* is outside 1.00 +- 0.00 ns' build/checks/faults/tight.log
 	echo 'set_multicycle_path 2 -setup -to [get_pins u_fit_loop.est_loop*_reg/D]' > build/checks/faults/loop_multicycle.sdc
 	$(MAKE) fit-loop-report LOOP_REPORT=build/checks/faults/fit_loop.txt EXTRA_SDC=build/checks/faults/loop_multicycle.sdc || true
 	grep -q 'fit_loop_report: FAIL, 72 loop endpoints' build/checks/faults/fit_loop.log

@@ -5,8 +5,9 @@
 # MEASURE_DIR the folder of the report. Parasitics are extracted afresh from
 # the database (see below). The script fails, after writing what it measured, when a
 # register or SRAM clock pin has no propagated clock, when a clock pin hangs
-# on a clock port without a tree between, or when an SRAM's clock lead at the
-# slow corner is off the target of the clock plan by more than its tolerance.
+# on a clock port without a tree between, when an SRAM's clock lead at the
+# slow corner is off the target of the clock plan by more than its tolerance,
+# or when a clock's skew at the slow corner exceeds its limit.
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/reports.tcl
 
@@ -123,12 +124,16 @@ foreach scene {slow fast} {
     set high [tcl::mathfunc::max {*}$values]
     puts $report [format "clock %s %s: %d registers, insertion delay %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
       $clock $scene [llength $values] $low $high [mean $values] [expr {$high - $low}]]
+    if {$scene eq "slow" && $high - $low > $clock_skew_limit} {
+      lappend failures [format "%s skew %.3f ns at the slow corner exceeds %.2f ns" $clock [expr {$high - $low}] $clock_skew_limit]
+    }
   }
   foreach lead [sram_leads $scene] {
     lassign $lead pin value own registers count
     set mark ""
     if {$scene eq "slow" && abs($value - $sram_clock_lead) > $sram_clock_lead_tolerance} {
       set mark [format ", outside the target %.2f +- %.2f ns" $sram_clock_lead $sram_clock_lead_tolerance]
+      lappend failures [format "SRAM clock lead %.3f ns at %s is outside %.2f +- %.2f ns" $value $pin $sram_clock_lead $sram_clock_lead_tolerance]
     }
     puts $report [format "sram lead %s %s: %.3f ns (pin %.3f ns, %d registers at %.3f ns)%s" $pin $scene $value $own $count $registers $mark]
   }

@@ -108,3 +108,13 @@ built = "build/views/aoa_top_scan.txt"
 [[rebuilt]]
 committed = "handoff/aoa_top_scan_order.tsv"
 built = "build/views/aoa_top_scan_order.tsv"
+
+# power on the workload at the typical corner, 16% below release 1.0's
+# 95.2 mW, with the clock network at half of its 27.5 mW
+[[goal]]
+figure = "power_mw"
+max = 80
+
+[[goal]]
+figure = "clock_power_mw"
+max = 13.8
