@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/signoff_timing.tcl
+source $::env(FLOW_DIR)/eco_clock.tcl
 read_stage route
 set ::clock_tree_built 1
 set block [ord::get_db_block]
@@ -36,6 +37,7 @@ setup_timing
 # The repair then works to the margins.
 proc summarize {stage spefs} {
   global summary
+  write_clock_summary $summary
   write_slack_summary $summary
   lassign [write_signoff_summary $summary $stage $spefs] setup hold
   puts $summary "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
@@ -107,7 +109,7 @@ set stage route
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set spefs [read_parasitics $stage]
   puts $summary "before round $round"
-  if {![summarize $stage $spefs]} {
+  if {![summarize $stage $spefs] && [clocks_on_target]} {
     puts $summary "no violation"
     break
   }
@@ -128,6 +130,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set start [clock seconds]
   remove_fillers
   global_route -start_incremental
+
+  # The clock tree is rebalanced ahead of the repair, which then sees the new latencies.
+  rebalance_clocks $summary
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
   repair_timing -setup -setup_margin $eco_setup_margin -max_iterations $setup_repair_iterations -match_cell_footprint
   repair_timing -hold -hold_margin $route_hold_margin -match_cell_footprint
