@@ -104,7 +104,7 @@ fconfigure $summary -buffering line
 # Up to eco_rounds rounds, each on parasitics extracted from the database
 # that the last one left: repair, legalization of the changed cells and
 # routing of the nets on them.
-set eco_rounds 2
+set eco_rounds 3
 set stage route
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set spefs [read_parasitics $stage]
@@ -131,8 +131,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   remove_fillers
   global_route -start_incremental
 
-  # The clock tree is rebalanced ahead of the repair, which then sees the new latencies.
-  rebalance_clocks $summary
+  # The clock tree is rebalanced ahead of the repair, which then sees the new
+  # latencies. The last round leaves the tree alone, so that every clock edit
+  # is extracted and repaired by a later round (run r11-a: edits of the last
+  # round left -0.032 ns of setup that no round saw).
+  if {$round < $eco_rounds} {
+    rebalance_clocks $summary
+  }
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
   repair_timing -setup -setup_margin $eco_setup_margin -max_iterations $setup_repair_iterations -match_cell_footprint
   repair_timing -hold -hold_margin $route_hold_margin -match_cell_footprint
