@@ -1,5 +1,15 @@
 # Clock rebalance of the routed tree on extracted wires, sourced by eco.tcl
 
+# The ECO rebalances the routed tree where a clock's skew exceeds
+# eco_clock_skew or an SRAM lead is off by more than eco_sram_lead_tolerance.
+# It plans for a window narrower than the skew limit of the clock plan,
+# because a new chain's wires are known only after routing. The settings
+# stay here, with the only stage that reads them.
+set eco_clock_skew 0.20
+set eco_clock_window 0.15
+set eco_sram_lead_tolerance 0.10
+set eco_clock_removable {^(clock_delay|delaybuf|eco_clock_delay)_}
+
 proc clock_net_loads {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }

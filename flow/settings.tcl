@@ -163,14 +163,6 @@ set sram_clock_lead 1.0
 set sram_clock_lead_tolerance 0.15
 # skew of each clock at the slow corner, max minus min register latency
 set clock_skew_limit 0.25
-# The ECO rebalances the routed tree on extracted wires where a clock's skew
-# exceeds eco_clock_skew or an SRAM lead is off by more than
-# eco_sram_lead_tolerance. It plans for a window narrower than the skew
-# target, because a new chain's wires are only known after routing.
-set eco_clock_skew 0.20
-set eco_clock_window 0.15
-set eco_sram_lead_tolerance 0.10
-set eco_clock_removable {^(clock_delay|delaybuf|eco_clock_delay)_}
 # Setup is repaired with a margin, because detailed routing, the ECO's new
 # wires and sign-off's own extraction moved single paths by 0.05 to 0.3 ns
 # (runs r08-a and r08-b). Hold gets more margin after routing, where the
