@@ -148,3 +148,46 @@ its whole sign-off run, which passed (``runs/closure-r09.rst``):
   hold slack of the design +0.077 ns); the SRAM clocks lead their
   registers by 0.93 to 1.18 ns at the slow corner.
 
+
+Review of the low-power clock tree
+----------------------------------
+
+The tree of tree-stage trial t06 (``runs/power-trials.rst``) was read by a
+reviewer with no part in it, on the trial's own tree-stage database and the
+release's databases, before any full run. Routing was modelled by scaling
+the clock wires until the release's tree-stage latencies matched its final
+ones. The findings, with what answered each:
+
+========  ===========================================  ========  ==========================================  ==========================================
+Id        Failing case                                 Severity  Fix                                         Covered by
+========  ===========================================  ========  ==========================================  ==========================================
+R4-1      About 1.2 ns of every register's latency     high      Clock rebalance in the ECO stage on         Route of r11-a: skew 0.477 ns;
+          is buf_1 chains, whose delay does not                  extracted wires: late branches lose delay   ECO trial of r11-a: 0.177 ns;
+          shrink with the wires they make up for, so             cells, early ones get one-load chains       ``make measure-layout`` on run r11-b
+          clk_dsp skew grows after routing, to 0.25
+          to 0.30 ns in the model
+R4-2      The SRAM branches carry 12 to 13 buf_1 and   high      The same ECO step sets each SRAM's branch   Route of r11-a: 0.887 to 1.272 ns;
+          little wire, so their leads shrink after               to a lead of 1.00 ns; ``measure-layout``    ECO trial: 0.976 to 1.078 ns;
+          routing, to 0.83 ns on ``u_ring_even`` and             now fails outside 1.00 +- 0.15 ns           run r11-b
+          ``u_hist0`` in the model
+R4-3      ``sram_clock_root`` (buf_8, six long wires)  low       None                                        Sign-off's electrical check, run r11-b
+          has a 0.530 ns slew; SRAM clock pins 0.046
+          ns against their 0.595 ns limit; no
+          fanout or load miss on a clock net
+R4-4      Insertion delay 3.48 ns for 2.23 ns: more    medium    Hold margins unchanged; repair in the       Route and ECO summaries, sign-off hold in
+          of each path's clock is derated, 25 hold               route and ECO stages                        both modes at both corners, run r11-b
+          endpoints under 0.05 ns at the fast
+          corner, SRAM input hold +0.057 ns
+R4-5      The balance target is the single latest      medium    None at the tree stage; the ECO step        Tree-stage log of t06 (no register past
+          register, which raises every clock by                  removes delay from late branches            the target); run r11-b
+          1.25 ns with 765 buf_1; the step is
+          measured on top-level chains only
+R4-6      The per-branch activity of the power         low       None                                        Sign-off's power of run r11-b
+          estimate is right on 8 pins checked; the
+          calibration may read the new tree's clock
+          power 0.3 mW high
+========  ===========================================  ========  ==========================================  ==========================================
+
+Cases that passed in the review: no misclassified net in the leaf swap or
+the balance (only buf_1 to buf_8, clock gates, flops and SRAM clock pins
+load the clock nets), no fanout over 8, and no loop in the balance.
