@@ -194,7 +194,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     break
   }
 
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
+  # The incremental router judges the congestion of the whole block, and
+  # after two rounds of clock edits it stopped on a change of 22 cells (run
+  # r11-b, GRT-0116). The detailed router and its violation count below
+  # decide instead, and the report keeps what the global router saw.
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion_$round.rpt
 
   # The wires of every net on a changed cell go, and the router takes those
   # nets up again from their guides; every other wire stays. An earlier form
