@@ -13,10 +13,30 @@ def digest(path):
     return sha.hexdigest()
 
 
+def gds_without_dates(data):
+    """The stream with the dates of BGNLIB and BGNSTR zeroed, and how many such records it has."""
+    data = bytearray(data)
+    at = 0
+    dated = 0
+    while at + 4 <= len(data):
+        length, kind = int.from_bytes(data[at:at + 2], "big"), int.from_bytes(data[at + 2:at + 4], "big")
+        if length < 4:
+            break
+        if kind in (0x0102, 0x0502):
+            data[at + 4:at + length] = bytes(length - 4)
+            dated += 1
+        at += length
+    return bytes(data), dated
+
+
 def first_difference(path, other):
     """Where a text file first differs from its twin, or the size of a binary one."""
     with open(path, "rb") as one, open(other, "rb") as two:
         first, second = one.read(), two.read()
+    if path.endswith(".gds"):
+        plain, dated = gds_without_dates(first)
+        if plain == gds_without_dates(second)[0]:
+            return f"only the dates of the library and structure records differ ({dated} records)"
     if b"\0" in first[:4096]:
         at = next((k for k, (a, b) in enumerate(zip(first, second)) if a != b), min(len(first), len(second)))
         changed = sum(a != b for a, b in zip(first, second)) + abs(len(first) - len(second))
