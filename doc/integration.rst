@@ -323,7 +323,7 @@ What the top provides
 Figures
 -------
 
-Figures of run r09-b and of the sign-off run on it. Timing is from the
+Figures of run r09-b, which run r10-a repeated, and of the sign-off run on it. Timing is from the
 Liberty models and from the block's own STA with its 5% OCV, in ns from the
 edge at the block's clock pin, at the port that needs most in each group, with
 15 fF on outputs and no uncertainty. ``build/views/liberty_func_check.txt``

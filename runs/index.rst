@@ -48,13 +48,16 @@ r09-b      8      route       +0.139       0          -0.027     0         0    
 r09-b/e    8      ECO         +0.139       0          +0.077     0         0          44,166    845,781     `closure-r09`_
 r09-b/s    8      sign-off    +0.139       0          +0.077     0         0          44,166    845,781     `closure-r09`_
 r09-b/r    8      release     +0.139       0          +0.077     0         0          44,166    845,781     `release-1.0`_
+r10-a/s    8      sign-off    +0.139       0          +0.077     0         0          44,166    845,781     `release-1.1`_
+r10-a/r    8      release     +0.139       0          +0.077     0         0          44,166    845,781     `release-1.1`_
 =========  =====  ==========  ===========  =========  =========  ========  =========  ========  ==========  ======================================
 
 The flow's timing of run r08-d against sign-off's, endpoint by endpoint, is
 in `timing-correlation`_. The overflow of p09-b comes from a placement of
 that floorplan in its review (`floorplan-east`_). Sign-off's power of run
 r09-b, by kind of cell, unit, clock gate and tree level, is in
-`power-r09-b`_.
+`power-r09-b`_. Run r10-a rebuilt release 1.0 from a clean clone and
+repeated r09-b bit for bit, its views included.
 
 .. _place-corridor: place-corridor.rst
 .. _prototype-length: prototype-length.rst
@@ -68,4 +71,5 @@ r09-b, by kind of cell, unit, clock gate and tree level, is in
 .. _timing-correlation: timing-correlation.rst
 .. _closure-r09: closure-r09.rst
 .. _release-1.0: release-1.0.rst
+.. _release-1.1: release-1.1.rst
 .. _power-r09-b: power-r09-b.rst

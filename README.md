@@ -14,19 +14,37 @@ The specification is in `doc/` (`specification.rst`, `interface.rst`,
 `floorplan.rst`, `design_review.rst`, `integration.rst`), the run records in
 `runs/` (`runs/index.rst` lists every run).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit d5e3b08 (tag `release-1.0`). Its flow, RTL,
-constraints and sign-off configuration are those of commit 84b2d3a, on which `make signoff
-SIGNOFF_FLAGS=--record` in a clean clone with `build/` empty (run r09-b,
-4 threads) gave **SIGNOFF PASS** for level `aoa` (28 checks passed; figures
-in `runs/signoff.csv`), and the project's own checks passed. `signoff run
-signoff/aoa.toml --release` on that build, in the project's folder, gave
-SIGNOFF PASS with 30 checks passed, the locked limits and the record
-included (`runs/release-1.0.rst`). The block is signed off.
+Release 1.1 is the commit that adds this section. It changes only the hand-off views of
+release 1.0 (commit d5e3b08): the RTL, constraints, floorplan and flow are
+those of release 1.0, and so is the layout. `make signoff` in a clean clone
+with `build/` empty (run r10-a, 4 threads) repeated run r09-b exactly, down
+to a bit-identical final database, and gave **SIGNOFF PASS** for level `aoa`
+(30 checks passed, lock not applicable in a clone) with the committed views held equal to a fresh build, and
+the project's own checks passed. `signoff run signoff/aoa.toml --release` on
+that build, from the project's folder, gave SIGNOFF PASS with 31 checks
+passed, the locked limits, the committed views and the record included
+(`runs/release-1.1.rst`). The block is signed off.
 
-Figures of run r09-b and of its sign-off run, at the slow corner (1.08 V,
-125 C) with 5% OCV and 0.22 ns setup uncertainty unless named:
+What changed from release 1.0:
+
+* The hand-off is committed in `handoff/`: the LEF, the Liberty models of
+  both modes at both corners, the SDC of each mode and corner, and the scan
+  chains with their order, each listed under `[[rebuilt]]` in
+  `signoff/aoa.toml`. `handoff/manifest.txt` gives the size and SHA-256 of
+  every view, those kept out of git too, with the run and commit.
+* The SDC views resolve every figure for their corner and source nothing.
+* The LEF carries antenna figures on every connected signal pin.
+* Liberty models of scan shift join the functional ones. None of them
+  carries OCV, because `write_timing_model` sets the derates aside, so
+  `doc/integration.rst` gives the margins that the top must keep.
+* The integration notes give the block's timing under the kit's own cell
+  Liberty beside the platform's, with which it was signed off.
+
+Figures of run r09-b and of its sign-off run, which run r10-a repeated, at
+the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns setup uncertainty
+unless named:
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -99,7 +117,19 @@ Open points and known weaknesses:
   places 4 of 1,064 issues of the workload only to within a cycle.
 * The four-state reset simulation runs on netlists only: Icarus cannot
   elaborate the RTL's whole-array assignments.
-* The figures come from one run at 4 threads.
+* The Liberty models carry no OCV: `write_timing_model` sets the derates
+  aside (`make -C views ocv-probe`), so the top keeps the block's margins of
+  up to 0.20 ns of setup and 0.14 ns of hold at its inputs
+  (`doc/integration.rst`, Timing in the top).
+* Under the kit's own revision of the cell Liberty, with its pin
+  capacitance ranges, the block misses setup in functional mode at the slow
+  corner by 0.137 ns (TNS -0.451 ns) on the cross lane; it was signed off
+  and modelled with the flow platform's revision, where it passes.
+* The LEF gives the gate and diffusion areas behind each pin, but no metal
+  areas of the block's own wires, and a diode joined above the pin's layer
+  counts for the whole net.
+* No metal fill is drawn; the top adds it.
+* The figures come from runs at 4 threads.
 
 The block is flat, so flat timing across a hierarchy does not apply. The
 SDC sets no slew limit on clock paths, so the clock-pin slew measurement
@@ -107,18 +137,23 @@ that such a limit would need does not apply either.
 
 ## Hand-off views
 
-`make views` (after `make signoff`) builds every view of the final layout
-into `build/views`: the GDS with the SRAM layouts merged, the LEF abstract
-(pins on their edges and layers, supply pins on the TopMetal1 straps,
-Metal1 to TopMetal1 obstructed), the scan-inserted netlist and the
-description of the 8 scan chains, Liberty timing models at the slow
-(1.08 V, 125 C) and fast (1.32 V, -40 C) corners in functional mode, SPEF at
-both corners from sign-off's extraction, and the SDC of each mode. Each
-view is checked as it is built, and `make -C views faults` shows each of
-those checks rejecting a bad input. None of the views is committed.
-`doc/integration.rst` tells the chip team how to place, connect, time and
-test the block, and compares the Liberty models with the block's own
-timing at its ports (within 1 ps at both corners in run r09-b).
+`make views` builds every view of the final layout into `build/views`, and
+`make signoff` runs it ahead of the whole sign-off run: the GDS with the
+SRAM layouts merged, the LEF abstract with antenna figures on its pins,
+the scan-inserted netlists and the description and order of the 8 scan
+chains, Liberty models of the functional mode and of scan shift at the slow
+(1.08 V, 125 C) and fast (1.32 V, -40 C) corners, SPEF at both corners from
+sign-off's extraction, and one SDC for each mode and corner with every
+figure resolved. Each view is checked as it is built, and `make -C views
+faults` shows each of those checks rejecting a bad input. The views that a
+chip team reads as text are committed in `handoff/`, where sign-off's
+`rebuilt` check holds them equal to each fresh build. The GDS, netlists and
+SPEF stay out of git: `make signoff` at the release commit rebuilds them,
+and `handoff/manifest.txt` gives the size and SHA-256 sum of each, with what
+differs from run to run (the dates in the GDS and SPEF headers). `make
+handoff RUN=NAME` copies a build's committed set into `handoff/` and writes
+the manifest. `doc/integration.rst` tells the chip team how to place,
+connect, time and test the block.
 
 ## Building and testing
 
@@ -138,8 +173,11 @@ on the final netlist (`make check-reset-x`), nothing drawn on TopMetal2
 (`make check-topmetal2`) and utilization, insertion delay, skew and SRAM
 clock lead (`make measure-layout`). `make signoff SIGNOFF_FLAGS=--record`
 renews `runs/signoff.csv`. `make views` builds the hand-off views from the
-final layout, and `make fit-loop-report` the fit loop's worst path as
-sign-off times it. `make check-faults` shows each own check failing on its
+final layout with their checks, the timing under the kit's cell Liberty
+(`kit-timing`), the settling of `scan_en` and `test_mode` (`scan-settle`)
+and the OCV probe of the models, and `make fit-loop-report` the fit loop's
+worst path as sign-off times it. `make power-report` splits sign-off's
+power of the final layout by kind of cell, unit, clock gate and tree level. `make check-faults` shows each own check failing on its
 deliberate fault. Other targets: `make model`, `make cases` (regenerates
 `tests/cases/` from the model), `make formal`, `make bench`, `make place`,
 `make early`, `make check-floorplan`, `make gds`, `make checks`.
