@@ -16,7 +16,7 @@ The specification is in `doc/` (`specification.rst`, `interface.rst`,
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds this section. It changes only the hand-off views of
+Release 1.1 is commit aa56288. It changes only the hand-off views of
 release 1.0 (commit d5e3b08): the RTL, constraints, floorplan and flow are
 those of release 1.0, and so is the layout. `make signoff` in a clean clone
 with `build/` empty (run r10-a, 4 threads) repeated run r09-b exactly, down
