@@ -1,6 +1,6 @@
 # aoa_top, func mode at fast_1p32V_m40C, written by views/sdc.tcl from constraints/aoa_func.sdc with every figure resolved
-# Port delays on clk_cfg include the clock arrival at register pin u_cfg_regs.g_step[1].value[17]_reg/CLK of 0.426079 ns late (-max) and 0.385500 ns early (-min).
-# Port delays on clk_dsp include the clock arrival at register pin u_cross_lane.z_i[27]_reg/CLK of 0.914473 ns late (-max) and 0.827381 ns early (-min).
+# Port delays on clk_cfg include the clock arrival at register pin u_cfg_regs.g_step[7].value[6]_reg/CLK of 0.407925 ns late (-max) and 0.369075 ns early (-min).
+# Port delays on clk_dsp include the clock arrival at register pin u_filter_bank.u_dft.rho_value[21]_reg/CLK of 1.359526 ns late (-max) and 1.230047 ns early (-min).
 
 # clocks
 create_clock -name clk_dsp -period 7.27 [get_ports clk_dsp]
@@ -27,42 +27,42 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 # stave link
-set_input_delay -clock clk_dsp -max 3.814473 [get_ports {stave_valid stave_index[*] stave_i[*] stave_q[*]}]
-set_input_delay -clock clk_dsp -min 0.827381 [get_ports {stave_valid stave_index[*] stave_i[*] stave_q[*]}]
-set_output_delay -clock clk_dsp -max 1.985527 [get_ports stave_ready]
-set_output_delay -clock clk_dsp -min -0.827381 [get_ports stave_ready]
+set_input_delay -clock clk_dsp -max 4.259526 [get_ports {stave_valid stave_index[*] stave_i[*] stave_q[*]}]
+set_input_delay -clock clk_dsp -min 1.230047 [get_ports {stave_valid stave_index[*] stave_i[*] stave_q[*]}]
+set_output_delay -clock clk_dsp -max 1.540474 [get_ports stave_ready]
+set_output_delay -clock clk_dsp -min -1.230047 [get_ports stave_ready]
 
 # imaging bus
-set_input_delay -clock clk_dsp -max 4.514473 [get_ports {bus_in_valid bus_in_data[*]}]
-set_input_delay -clock clk_dsp -min 0.827381 [get_ports {bus_in_valid bus_in_data[*]}]
-set_output_delay -clock clk_dsp -max 2.685527 [get_ports {bus_out_valid bus_out_data[*]}]
-set_output_delay -clock clk_dsp -min -0.827381 [get_ports {bus_out_valid bus_out_data[*]}]
+set_input_delay -clock clk_dsp -max 4.959526 [get_ports {bus_in_valid bus_in_data[*]}]
+set_input_delay -clock clk_dsp -min 1.230047 [get_ports {bus_in_valid bus_in_data[*]}]
+set_output_delay -clock clk_dsp -max 2.240474 [get_ports {bus_out_valid bus_out_data[*]}]
+set_output_delay -clock clk_dsp -min -1.230047 [get_ports {bus_out_valid bus_out_data[*]}]
 
 # angle port
-set_input_delay -clock clk_dsp -max 4.214473 [get_ports angle_ready]
-set_input_delay -clock clk_dsp -min 0.827381 [get_ports angle_ready]
-set_output_delay -clock clk_dsp -max 2.385527 [get_ports {angle_valid angle_sin[*] angle_weight[*] angle_residual[*] angle_baseline[*] angle_last}]
-set_output_delay -clock clk_dsp -min -0.827381 [get_ports {angle_valid angle_sin[*] angle_weight[*] angle_residual[*] angle_baseline[*] angle_last}]
+set_input_delay -clock clk_dsp -max 4.659526 [get_ports angle_ready]
+set_input_delay -clock clk_dsp -min 1.230047 [get_ports angle_ready]
+set_output_delay -clock clk_dsp -max 1.940474 [get_ports {angle_valid angle_sin[*] angle_weight[*] angle_residual[*] angle_baseline[*] angle_last}]
+set_output_delay -clock clk_dsp -min -1.230047 [get_ports {angle_valid angle_sin[*] angle_weight[*] angle_residual[*] angle_baseline[*] angle_last}]
 
 # register port
-set_input_delay -clock clk_cfg -max 11.426079 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_input_delay -clock clk_cfg -min 0.385500 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_output_delay -clock clk_cfg -max 10.573921 [get_ports {cfg_ack cfg_rdata[*]}]
-set_output_delay -clock clk_cfg -min -0.385500 [get_ports {cfg_ack cfg_rdata[*]}]
+set_input_delay -clock clk_cfg -max 11.407925 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_input_delay -clock clk_cfg -min 0.369075 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_output_delay -clock clk_cfg -max 10.592075 [get_ports {cfg_ack cfg_rdata[*]}]
+set_output_delay -clock clk_cfg -min -0.369075 [get_ports {cfg_ack cfg_rdata[*]}]
 
 # test ports, 40% of the period of the chain's clock
-set_input_delay -clock clk_dsp -max 3.822473 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk_dsp -min 0.827381 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk_dsp -max 1.993527 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk_dsp -min -0.827381 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk_cfg -max 8.426079 [get_ports {scan_in[7]}]
-set_input_delay -clock clk_cfg -min 0.385500 [get_ports {scan_in[7]}]
-set_output_delay -clock clk_cfg -max 7.573921 [get_ports {scan_out[7]}]
-set_output_delay -clock clk_cfg -min -0.385500 [get_ports {scan_out[7]}]
-set_input_delay -clock clk_dsp -max 3.822473 [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_dsp -min 0.827381 [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_cfg -max 8.426079 -add_delay [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_cfg -min 0.385500 -add_delay [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_dsp -max 4.267526 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk_dsp -min 1.230047 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk_dsp -max 1.548474 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk_dsp -min -1.230047 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock clk_cfg -max 8.407925 [get_ports {scan_in[7]}]
+set_input_delay -clock clk_cfg -min 0.369075 [get_ports {scan_in[7]}]
+set_output_delay -clock clk_cfg -max 7.592075 [get_ports {scan_out[7]}]
+set_output_delay -clock clk_cfg -min -0.369075 [get_ports {scan_out[7]}]
+set_input_delay -clock clk_dsp -max 4.267526 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_dsp -min 1.230047 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_cfg -max 8.407925 -add_delay [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_cfg -min 0.369075 -add_delay [get_ports {scan_en test_mode}]
 
 # resets
 # Both resets are asserted asynchronously and released through a synchronizer,

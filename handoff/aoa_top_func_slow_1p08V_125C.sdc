@@ -1,6 +1,6 @@
 # aoa_top, func mode at slow_1p08V_125C, written by views/sdc.tcl from constraints/aoa_func.sdc with every figure resolved
-# Port delays on clk_cfg include the clock arrival at register pin u_cfg_regs.g_step[5].value[13]_reg/CLK of 1.003936 ns late (-max) and 0.908323 ns early (-min).
-# Port delays on clk_dsp include the clock arrival at register pin u_cross_lane.u_cordic.vector[146]_reg/CLK of 2.138179 ns late (-max) and 1.934543 ns early (-min).
+# Port delays on clk_cfg include the clock arrival at register pin u_cfg_regs.g_step[1].value[9]_reg/CLK of 1.019196 ns late (-max) and 0.922130 ns early (-min).
+# Port delays on clk_dsp include the clock arrival at register pin u_filter_bank.u_dft.part_low[1][16]_reg/CLK of 3.458196 ns late (-max) and 3.128844 ns early (-min).
 
 # clocks
 create_clock -name clk_dsp -period 7.27 [get_ports clk_dsp]
@@ -27,42 +27,42 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 # stave link
-set_input_delay -clock clk_dsp -max 5.038179 [get_ports {stave_valid stave_index[*] stave_i[*] stave_q[*]}]
-set_input_delay -clock clk_dsp -min 1.934543 [get_ports {stave_valid stave_index[*] stave_i[*] stave_q[*]}]
-set_output_delay -clock clk_dsp -max 0.761821 [get_ports stave_ready]
-set_output_delay -clock clk_dsp -min -1.934543 [get_ports stave_ready]
+set_input_delay -clock clk_dsp -max 6.358196 [get_ports {stave_valid stave_index[*] stave_i[*] stave_q[*]}]
+set_input_delay -clock clk_dsp -min 3.128844 [get_ports {stave_valid stave_index[*] stave_i[*] stave_q[*]}]
+set_output_delay -clock clk_dsp -max -0.558196 [get_ports stave_ready]
+set_output_delay -clock clk_dsp -min -3.128844 [get_ports stave_ready]
 
 # imaging bus
-set_input_delay -clock clk_dsp -max 5.738179 [get_ports {bus_in_valid bus_in_data[*]}]
-set_input_delay -clock clk_dsp -min 1.934543 [get_ports {bus_in_valid bus_in_data[*]}]
-set_output_delay -clock clk_dsp -max 1.461821 [get_ports {bus_out_valid bus_out_data[*]}]
-set_output_delay -clock clk_dsp -min -1.934543 [get_ports {bus_out_valid bus_out_data[*]}]
+set_input_delay -clock clk_dsp -max 7.058196 [get_ports {bus_in_valid bus_in_data[*]}]
+set_input_delay -clock clk_dsp -min 3.128844 [get_ports {bus_in_valid bus_in_data[*]}]
+set_output_delay -clock clk_dsp -max 0.141804 [get_ports {bus_out_valid bus_out_data[*]}]
+set_output_delay -clock clk_dsp -min -3.128844 [get_ports {bus_out_valid bus_out_data[*]}]
 
 # angle port
-set_input_delay -clock clk_dsp -max 5.438179 [get_ports angle_ready]
-set_input_delay -clock clk_dsp -min 1.934543 [get_ports angle_ready]
-set_output_delay -clock clk_dsp -max 1.161821 [get_ports {angle_valid angle_sin[*] angle_weight[*] angle_residual[*] angle_baseline[*] angle_last}]
-set_output_delay -clock clk_dsp -min -1.934543 [get_ports {angle_valid angle_sin[*] angle_weight[*] angle_residual[*] angle_baseline[*] angle_last}]
+set_input_delay -clock clk_dsp -max 6.758196 [get_ports angle_ready]
+set_input_delay -clock clk_dsp -min 3.128844 [get_ports angle_ready]
+set_output_delay -clock clk_dsp -max -0.158196 [get_ports {angle_valid angle_sin[*] angle_weight[*] angle_residual[*] angle_baseline[*] angle_last}]
+set_output_delay -clock clk_dsp -min -3.128844 [get_ports {angle_valid angle_sin[*] angle_weight[*] angle_residual[*] angle_baseline[*] angle_last}]
 
 # register port
-set_input_delay -clock clk_cfg -max 12.003936 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_input_delay -clock clk_cfg -min 0.908323 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_output_delay -clock clk_cfg -max 9.996064 [get_ports {cfg_ack cfg_rdata[*]}]
-set_output_delay -clock clk_cfg -min -0.908323 [get_ports {cfg_ack cfg_rdata[*]}]
+set_input_delay -clock clk_cfg -max 12.019196 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_input_delay -clock clk_cfg -min 0.922130 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_output_delay -clock clk_cfg -max 9.980804 [get_ports {cfg_ack cfg_rdata[*]}]
+set_output_delay -clock clk_cfg -min -0.922130 [get_ports {cfg_ack cfg_rdata[*]}]
 
 # test ports, 40% of the period of the chain's clock
-set_input_delay -clock clk_dsp -max 5.046179 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk_dsp -min 1.934543 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk_dsp -max 0.769821 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk_dsp -min -1.934543 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk_cfg -max 9.003936 [get_ports {scan_in[7]}]
-set_input_delay -clock clk_cfg -min 0.908323 [get_ports {scan_in[7]}]
-set_output_delay -clock clk_cfg -max 6.996064 [get_ports {scan_out[7]}]
-set_output_delay -clock clk_cfg -min -0.908323 [get_ports {scan_out[7]}]
-set_input_delay -clock clk_dsp -max 5.046179 [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_dsp -min 1.934543 [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_cfg -max 9.003936 -add_delay [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_cfg -min 0.908323 -add_delay [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_dsp -max 6.366196 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk_dsp -min 3.128844 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk_dsp -max -0.550196 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk_dsp -min -3.128844 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock clk_cfg -max 9.019196 [get_ports {scan_in[7]}]
+set_input_delay -clock clk_cfg -min 0.922130 [get_ports {scan_in[7]}]
+set_output_delay -clock clk_cfg -max 6.980804 [get_ports {scan_out[7]}]
+set_output_delay -clock clk_cfg -min -0.922130 [get_ports {scan_out[7]}]
+set_input_delay -clock clk_dsp -max 6.366196 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_dsp -min 3.128844 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_cfg -max 9.019196 -add_delay [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_cfg -min 0.922130 -add_delay [get_ports {scan_en test_mode}]
 
 # resets
 # Both resets are asserted asynchronously and released through a synchronizer,
