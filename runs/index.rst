@@ -50,6 +50,9 @@ r09-b/s    8      sign-off    +0.139       0          +0.077     0         0    
 r09-b/r    8      release     +0.139       0          +0.077     0         0          44,166    845,781     `release-1.0`_
 r10-a/s    8      sign-off    +0.139       0          +0.077     0         0          44,166    845,781     `release-1.1`_
 r10-a/r    8      release     +0.139       0          +0.077     0         0          44,166    845,781     `release-1.1`_
+r11-a      8      route       +0.026       0          -0.052     0         0          \-        \-          `power-trials`_
+r11-b/e    8      ECO         +0.111       0          +0.071     0         0          \-        \-          `power-trials`_
+r11-b/s    8      sign-off    +0.111       0          +0.071     0         0          \-        806,270     `power-trials`_
 =========  =====  ==========  ===========  =========  =========  ========  =========  ========  ==========  ======================================
 
 The flow's timing of run r08-d against sign-off's, endpoint by endpoint, is
@@ -57,7 +60,9 @@ in `timing-correlation`_. The overflow of p09-b comes from a placement of
 that floorplan in its review (`floorplan-east`_). Sign-off's power of run
 r09-b, by kind of cell, unit, clock gate and tree level, is in
 `power-r09-b`_. Run r10-a rebuilt release 1.0 from a clean clone and
-repeated r09-b bit for bit, its views included.
+repeated r09-b bit for bit, its views included. Runs r11-a and r11-b carry
+the low-power clock tree; their tree-stage trials t00 to t06 ran the tree
+stage alone and are in `power-trials`_.
 
 .. _place-corridor: place-corridor.rst
 .. _prototype-length: prototype-length.rst
@@ -73,3 +78,4 @@ repeated r09-b bit for bit, its views included.
 .. _release-1.0: release-1.0.rst
 .. _release-1.1: release-1.1.rst
 .. _power-r09-b: power-r09-b.rst
+.. _power-trials: power-trials.rst

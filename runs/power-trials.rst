@@ -103,3 +103,97 @@ rounds and edits the clock in the first two only (run r11-b).
 The trial's ECO edit of ``flow/eco.tcl`` was made while r11-a's own ECO
 stage was still running that file, which then failed at its end, so r11-a
 has no final database of its own.
+
+Run r11-b
+---------
+
+Run r11-b is r11-a's routed database through the ECO stage of three
+rounds, the clock edited in the first two (branch commits 6eaa1f5 and
+earlier; the earlier stages' inputs were unchanged, so no earlier stage ran
+again). Its third round stopped once at GRT-0116, the incremental global
+router's congestion verdict over the whole block, on a change of 22
+cells; that router now leaves congestion to the detailed router, whose
+count stops the stage (0 violations in every round). The stage took
+2,860 s (rounds of 1,044, 933 and 437 s, and the extraction and
+sign-off views between them). The ECO's own view of sign-off
+timing on the final layout:
+
+=============================  ================  ================
+Figure (ns)                    Before the ECO    Final
+=============================  ================  ================
+clk_dsp skew, slow             0.477             0.177
+clk_dsp latency, mean, slow    3.198             3.294
+SRAM leads, slow               0.887 to 1.272    0.976 to 1.078
+Setup, func slow / shift slow  +0.026 / +5.564   +0.111 / +5.552
+Hold, func fast / shift fast   +0.002 / -0.052   +0.071 / +0.071
+Setup, func fast               +2.551            +2.537
+=============================  ================  ================
+
+No slew or capacitance violation. clk_dsp skew at the fast corner is
+0.076 ns, clk_cfg's 0.147 ns at the slow corner.
+
+Sign-off of run r11-b
+---------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on r11-b (views 10 minutes, sign-off
+26 minutes) ended::
+
+    FAIL  rebuilt      2 of 11 items passed, 1 s
+    FAIL  parasitics   0 of 3 items passed, 338 s
+    PASS  slack        42 of 42 items passed, 338 s
+    PASS  power        4 of 4 items passed, 882 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF FAIL aoa (not signed off): 27 passed; failed: parasitics, rebuilt; not applicable: lock, frozen, levels, faults, record
+
+``rebuilt`` compared the new layout's views with release 1.1's; with r11-b's
+views committed, ``signoff run --only rebuilt`` passes 11 of 11.
+``parasitics`` finds two of the eight loads of ``net10202`` (driven by
+``place10202``, a ``sg13g2_buf_1``) off the net's extracted RC network at
+every corner. The flow's own extraction of the route stage shows the same
+two pins unreached, so the open comes from detailed routing, not from the
+ECO; the net's cells did not move in the ECO. LVS and the routing check
+pass. Its cause is not found yet, and the item stands in
+``signoff/pending``. The project's own checks passed: scan shift through
+the 8 chains, the four-state reset simulation, nothing on TopMetal2, and
+``make measure-layout`` (skew 0.177 ns, leads 0.976 to 1.078 ns).
+
+Figures against release 1.0 (sign-off, slow corner unless named):
+
+====================================  =============  =============
+Figure                                r09-b          r11-b
+====================================  =============  =============
+Power, workload, typical              95.19 mW       78.70 mW
+Clock network (``clock_power_mw``)    27.54 mW       11.15 mW
+Setup / hold (fast)                   +0.139/+0.077  +0.111/+0.071
+clk_dsp insertion delay, mean         2.036 ns       3.294 ns
+clk_dsp skew                          0.440 ns       0.177 ns
+SRAM clock leads                      0.93-1.18 ns   0.98-1.08 ns
+Cell area                             845,781 um2    806,270 um2
+====================================  =============  =============
+
+Power by kind of cell (``make power-report``, sign-off's per-instance
+power):
+
+======================================  =======  ======  =======  ======
+Kind                                      r09-b   r09-b    r11-b   r11-b
+                                          cells      mW    cells      mW
+======================================  =======  ======  =======  ======
+flip-flops                                5,971  43.261    5,971  42.920
+clock tree: tree buffer to registers      1,128  18.130    1,111   5.715
+clock tree: tree buffer to the tree         207   5.618      464   2.681
+clock tree: delay cell, flow balance        180   0.641      745   1.277
+clock tree: delay buffer, tree builder       40   1.123       52   0.575
+clock tree: split buffer                     56   1.465       56   0.464
+clock tree: SRAM clock buffer                 7   0.175        7   0.147
+clock gates                                  72   0.393       72   0.290
+SRAMs                                         6   6.868        6   6.868
+combinational: buffers and inverters      6,731   5.996    6,749   6.050
+combinational: hold delay cells             685   0.855      919   1.086
+combinational: logic                     27,878  10.666   27,878  10.628
+total                                   131,263  95.190  136,113  78.701
+======================================  =======  ======  =======  ======
+
+The clock network fell from 27.54 to 11.15 mW with gates included, mostly in
+the register leaves (buf_2 for buf_16). The longer tree raised the hold
+delay cells from 685 to 919. The flip-flops' own power barely moved, since
+their clock pins take the same edges; it is now the largest share (55%).

@@ -6,16 +6,16 @@ aoa,bench_cycles,11621
 aoa,bench_fit_pending_cycles,8512
 aoa,bench_fit_stall_cycles,0
 aoa,bench_samples,56
-aoa,cell_area_um2,845781
+aoa,cell_area_um2,806267
 aoa,core_area_um2,2.28068e+06
 aoa,die_area_um2,2.3479e+06
 aoa,excepted_endpoints,1640
 aoa,exceptions,14
-aoa,hold_slack_ns,0.07738
+aoa,hold_slack_ns,0.071368
 aoa,max_delays_ns,7.27
 aoa,period_ns,7.27
-aoa,power_mw,95.1899
-aoa,setup_slack_ns,0.138852
+aoa,power_mw,78.7007
+aoa,setup_slack_ns,0.11052
 aoa,synth_cells,36806
 aoa,timed_endpoints,26132
-aoa,wire_length_um,2.53334e+06
+aoa,wire_length_um,2.52142e+06

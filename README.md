@@ -74,6 +74,37 @@ unless named:
 The RTL is frozen at commit 3149191, and the outline with it, which is now
 a locked goal of the specification.
 
+## Main after release 1.1: power recovery
+
+Release 1.1 stays the signed-off design. Main holds the next step, a clock
+tree built for power, aimed at 80 mW on the workload (16% below release
+1.0's 95.2 mW) with the clock network at 13.8 mW, clk_dsp skew of 0.25 ns
+and every SRAM clock lead within 1.00 +- 0.15 ns at the slow corner, both
+power figures as `[[goal]]` entries of `signoff/aoa.toml`. The RTL is
+unchanged. The tree stage builds buf_4 trunks with buf_2 leaves and one
+buf_1 delay chain per load, and the ECO stage rebalances the routed tree on
+extracted wires (`runs/power-trials.rst`, `runs/power-r09-b.rst`,
+`doc/design_review.rst` R4-1 to R4-6). `make measure-layout` now fails on
+skew and SRAM lead.
+
+Run r11-b, the state of main, built the new tree from a clean build
+folder through routing (r11-a) and the three-round ECO, then ran `make
+signoff SIGNOFF_FLAGS=--record` (4 threads). Sign-off measured 78.70 mW
+on the workload (release 1.0: 95.19 mW), 11.15 mW of it in the clock
+network (27.54 mW), and both goals pass; clk_dsp skew 0.177 ns and SRAM
+leads 0.976 to 1.078 ns at the slow corner (`make measure-layout` passes);
+setup +0.111 ns and hold +0.071 ns in both modes at every corner; 27 checks
+passed. The run is not signed off. `parasitics` fails: two pins of one net
+(`net10202`) lie off its extracted RC network at every corner, an open that
+is already in the route stage's own extraction while LVS and the routing
+check pass; it stands in `signoff/pending` until its cause is found.
+`rebuilt` failed in that run on the views of release 1.1 and passes on the
+views of r11-b now in `handoff/`. No clean-clone run and no release run of
+this tree has been made yet, so `runs/signoff.csv` holds r11-b's figures
+and release 1.2 is not released. Power by kind of cell against release 1.0
+is in `runs/power-trials.rst`. The hand-off of release 1.1 is that of
+commit aa56288; `handoff/` on main holds run r11-b's views.
+
 ## Closed and open
 
 Closed in this release: the slew misses at `u_ring_even`, whose cause was
