@@ -110,7 +110,7 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.hash
 # timing ECO on extracted parasitics, a scripted stage that always writes the
 # final database, repaired or as routed
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/route.odb FORCE
-	$(call hash,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_clock.tcl $(SIGNOFF_TIMING) $(FLOW_DIR)/reports.tcl $(SETTINGS) $(SDC))
+	$(call hash,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_clock.tcl $(FLOW_DIR)/split_nets.py $(SIGNOFF_TIMING) $(FLOW_DIR)/reports.tcl $(SETTINGS) $(SDC))
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.hash
 	$(call run,eco,$(OPENROAD) -exit -no_init $(FLOW_DIR)/eco.tcl)

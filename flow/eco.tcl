@@ -98,6 +98,67 @@ proc shift_hold_delays {stage} {
   }
 }
 
+# Nets whose wires extraction cannot join into one tree, and for each an
+# order of its paths that it joins (flow/split_nets.py, in a session of its
+# own on the written stage): a list of the net's name and the order, or
+# "none".
+proc split_nets {stage} {
+  global build reports summary
+  set list $reports/${stage}_split_nets.txt
+  set ::env(ODB) $build/$stage.odb
+  set ::env(OUT) $list
+  exec $::env(OPENROAD) -python -no_splash $::env(FLOW_DIR)/split_nets.py >@ stdout 2>@ stderr
+  set found {}
+  set channel [open $list]
+  while {[gets $channel line] >= 0} {
+    lappend found $line
+  }
+  close $channel
+  return $found
+}
+
+# Writes the paths of a net's wire again in the order given (indices of the
+# present order); the shapes stay as they are.
+proc reorder_wire {net order} {
+  set wire [$net getWire]
+  set dec [odb::dbWireDecoder]
+  $dec begin $wire
+  set found {}
+  set path {}
+  while {[set op [$dec next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH} {
+      if {[llength $path]} {
+        lappend found $path
+      }
+      set path [list [list newPath [$dec getLayer] [$dec getWireType]]]
+    } elseif {$op == $odb::dbWireDecoder_RULE} {
+      lset path 0 [concat [lindex $path 0] [list [$dec getRule]]]
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      lappend path [concat addPoint [$dec getPoint]]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lappend path [concat addPoint [$dec getPoint_ext]]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      lappend path [list addTechVia [$dec getTechVia]]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      lappend path [list addVia [$dec getVia]]
+    } else {
+      error "[$net getName]: wire opcode $op is not reordered"
+    }
+  }
+  lappend found $path
+  if {[lsort -integer $order] ne [lsort -integer [lsearch -all $found *]]} {
+    error "[$net getName]: order $order does not match the wire's [llength $found] paths"
+  }
+  set enc [odb::dbWireEncoder]
+  $enc begin $wire
+  foreach index $order {
+    foreach item [lindex $found $index] {
+      $enc {*}$item
+    }
+  }
+  $enc end
+}
+
 set summary [open $reports/eco_summary.txt w]
 fconfigure $summary -buffering line
 
@@ -232,6 +293,29 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     error "$violations routing violations after the ECO, see $reports/eco_drc_$round.rpt"
   }
 
+  write_stage eco
+  set stage eco
+}
+
+# Wires that extraction splits keep their shapes and are written again with
+# their paths in an order that it joins; routing such a net again gave the
+# same wires (run r11-b, net10202). A net still split after two passes, or
+# one with no order that serves, stops the stage.
+for {set pass 1} {1} {incr pass} {
+  set split_orders [split_nets $stage]
+  if {![llength $split_orders]} {
+    break
+  }
+  puts $summary "nets with wires that extraction splits, $stage: [lmap line $split_orders {lindex $line 0}]"
+  if {$pass > 2 || [lsearch -exact -index 1 $split_orders none] >= 0} {
+    close $summary
+    error "wires that extraction splits after the ECO: $split_orders"
+  }
+  foreach line $split_orders {
+    set order [lassign $line name]
+    reorder_wire [$block findNet $name] $order
+    puts $summary "paths of $name written again in the order $order"
+  }
   write_stage eco
   set stage eco
 }
