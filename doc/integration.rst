@@ -86,25 +86,25 @@ OpenROAD flow platform for IHP SG13G2, and the models and SDC views come
 from the same files. The kit's own revision of these files gives every input
 pin a capacitance range, whose upper end the timer takes for late arrivals
 and lower end for early ones, so the block times slower with it. On the
-final layout of run r09-b, with sign-off's SPEF and the same constraints
+final layout of release 1.2 (run r12-b), with sign-off's SPEF and the same constraints
 (``make -C views kit-timing``):
 
 ======  ======  =====  ==============  =========  ==========================================
 Mode    Corner  Check  Platform (ns)   Kit (ns)   Worst endpoint with the kit's Liberty
 ======  ======  =====  ==============  =========  ==========================================
-func    slow    setup  +0.139          -0.137     ``u_cross_lane.qi_part[78]_reg/D``
-func    slow    hold   +0.217          +0.152     ``u_fit_loop.error_valid_reg/SCD``
-func    fast    setup  +2.587          +2.555     ``u_bus_pipe.u_cg_first.u_cell/GATE``
-func    fast    hold   +0.077          +0.038     ``u_band_table.active_sel_reg/SCD``
-shift   slow    setup  +5.498          +5.493     ``u_cfg_regs.u_sync_status.sync_first[0]_reg/D``
-shift   slow    hold   +0.217          +0.152     ``u_fit_loop.error_valid_reg/SCD``
-shift   fast    setup  +6.632          +6.629     ``u_cfg_regs.u_sync_status.sync_first[0]_reg/D``
-shift   fast    hold   +0.077          +0.038     ``u_band_table.active_sel_reg/SCD``
+func    slow    setup  +0.111          -0.119     ``u_cross_lane.qi_part[78]_reg/D``
+func    slow    hold   +0.209          +0.152     ``u_band_ring.ring_busy[35]_reg/SCD``
+func    fast    setup  +2.537          +2.501     ``u_bus_pipe.stage_data[31]_reg/D``
+func    fast    hold   +0.071          +0.037     ``u_angle_store.u_state1.u_sram/A_DIN[3]``
+shift   slow    setup  +5.552          +5.543     ``u_cfg_regs.u_sync_status.sync_first[1]_reg/D``
+shift   slow    hold   +0.209          +0.152     ``u_band_ring.ring_busy[35]_reg/SCD``
+shift   fast    setup  +6.650          +6.646     ``u_cfg_regs.u_sync_status.sync_first[1]_reg/D``
+shift   fast    hold   +0.071          +0.037     ``u_angle_store.u_state1.u_sram/A_DIN[3]``
 ======  ======  =====  ==============  =========  ==========================================
 
 The platform's column equals sign-off's figures. Under the kit's revision
-the functional mode misses setup at the slow corner by 0.137 ns (TNS
--0.451 ns) on the cross lane's product path, and every other check holds. A
+the functional mode misses setup at the slow corner by 0.119 ns (TNS
+-0.660 ns) on the cross lane's product path, and every other check holds. A
 top that times the block flat with the kit's files sees those misses, so it
 should read the platform's files for this block, as the models do.
 
@@ -140,10 +140,11 @@ antenna figures of what it reaches, on the pin's layer, taken from the cell
 LEF figures that the layout holds. An input pin has ``ANTENNAGATEAREA``, the
 sum of the gate areas on its net (the port buffer, a hold delay cell, or for
 ``clk_dsp`` the tree's first buffers), and ``ANTENNADIFFAREA`` where the
-flow put antenna diodes on the net (104 inputs, 125 diodes). An output pin
-has the ``ANTENNADIFFAREA`` of its driver. In run r09-b the gate areas range
-from 0.1092 um2 (``angle_ready`` and 298 other inputs) to 2.3894 um2
-(``clk_dsp``), and the diffusion areas from 0.7068 um2 to 6.0462 um2.
+flow put antenna diodes on the net (58 inputs, 75 diodes). An output pin
+has the ``ANTENNADIFFAREA`` of its driver. In release 1.2 (run r12-b) the
+gate areas range from 0.1092 um2 (``angle_ready`` and 316 other pins) to
+1.0868 um2 (``clk_dsp``), and the diffusion areas from 0.7068 um2 to
+8.0616 um2 (``clk_dsp``).
 
 The nine write-data inputs that no register reads (``cfg_wdata[3]`` to
 ``[7]`` and ``[12]`` to ``[15]``, see the register map in `Espinho-AOA
@@ -191,7 +192,11 @@ other. Each has its own tree inside the block, which starts at the pin. The
 insertion delay is the time from an edge at the block's pin to the register
 clock pins, with an ideal edge at the pin. The SRAM clock pins are reached
 about 1 ns (slow corner) earlier than the registers, which is the block's
-own clock plan. In the Liberty models, ``max_clock_tree_path`` is the latest
+own clock plan. The trees are built for power: buf_4 trunks, buf_2 leaves
+at the registers and short buf_1 chains that balance each branch, so the
+insertion delay of ``clk_dsp`` is about 3.1 ns at the slow corner, 1.3 ns
+longer than in release 1.0, with a skew of 0.18 ns among its registers
+(figures table). In the Liberty models, ``max_clock_tree_path`` is the latest
 register and ``min_clock_tree_path`` the earliest SRAM clock pin.
 
 The interface budgets count from the mean clock arrival at the block's
@@ -224,20 +229,20 @@ views`` fails beyond 10 ps. Three things are not in the models:
   models' clock-to-output with its own 5% cell derate, which reproduces the
   block's figure with OCV, and keep the setup and hold margins of the
   figures table at the block's inputs, since a derate on the instance does
-  not reach them. The margins differ from port to port, up to 0.20 ns of
-  setup and 0.14 ns of hold at the slow corner in functional mode, and 0.23
-  and 0.15 ns at the resets in shift. The check reports give the block's own
+  not reach them. The margins differ from port to port, up to 0.28 ns of
+  setup and 0.23 ns of hold at the slow corner in functional mode, and 0.30
+  and 0.21 ns at the resets in shift. The check reports give the block's own
   figure with OCV beside the model's for every group.
 * The earliest clock-to-output. The models give one clock-to-output for
-  each output, the latest. In run r09-b no output's earliest path was
+  each output, the latest. In run r12-b no output's earliest path was
   shorter than that (``liberty_func_check.txt``), so hold behind the
   outputs reads the same from the models as flat.
 * The port wire inside the block. The clock-to-output table is indexed by
   the load outside, while the output buffer also drives its own wire to the
   pin (up to 22 fF, the pin's capacitance in the model). The top must
   therefore read the table at its load plus the pin's capacitance. At its
-  load alone the value reads low, by up to 0.04 ns on the angle port at the
-  slow corner in run r09-b.
+  load alone the value reads low, by up to 0.05 ns on the angle port at the
+  slow corner in run r12-b.
 
 The top keeps those margins at the block's ports, or times the block flat:
 its netlist with the SPEF of the corner, read with ``read_spef -path`` on the
@@ -245,16 +250,18 @@ block's instance, and the SDC view of the mode and corner for the block's
 own paths.
 
 Neither mode's model has an arc for ``scan_en`` or ``test_mode``, because
-both modes hold them constant. Their pins load the top with 86.7 fF
+both modes hold them constant. Their pins load the top with 95.3 fF
 (``scan_en``) and 4.0 fF (``test_mode``) at the slow corner. The shift
 constraints with that case analysis lifted (``make -C views scan-settle``,
-``scan_settle.txt``, run r09-b) give what the top must keep: ``scan_en``
+``scan_settle.txt``, run r12-b) give what the top must keep: ``scan_en``
 stable at the pin from
-5.54 ns before a ``clk_dsp`` edge and 4.43 ns before a ``clk_cfg`` edge
-(slow corner, with OCV) until 0.07 ns after it (fast corner). A change in the
-middle of a 40 ns shift cycle therefore has room to spare, while a change
-between capture cycles at 7.27 ns leaves about 1.6 ns of the period and must
-be timed flat. ``test_mode`` reaches the reset pins of every flop through the
+4.09 ns before a ``clk_dsp`` edge and 4.28 ns before a ``clk_cfg`` edge
+until 1.04 ns after a ``clk_dsp`` edge (all at the slow corner with OCV,
+since the long clock tree now makes the slow corner the binding one for
+hold too; 0.54 ns at the fast corner). A change in the middle of a 40 ns
+shift cycle therefore has room to spare, while a change between capture
+cycles at 7.27 ns leaves about 2.1 ns of the period and must be timed
+flat. ``test_mode`` reaches the reset pins of every flop through the
 bypass, so it is static: set while the clocks are stopped or the resets
 asserted, and held for the whole test, and 0 in functional mode.
 
@@ -323,42 +330,53 @@ What the top provides
 Figures
 -------
 
-Figures of run r09-b, which run r10-a repeated, and of the sign-off run on it. Timing is from the
+Figures of release 1.2 (run r12-b) and of the sign-off run on it. Timing is from the
 Liberty models and from the block's own STA with its 5% OCV, in ns from the
 edge at the block's clock pin, at the port that needs most in each group, with
 15 fF on outputs and no uncertainty. ``build/views/liberty_func_check.txt``
-and ``liberty_shift_check.txt`` hold the full comparison.
+and ``liberty_shift_check.txt`` hold the full comparison. Release 1.0's
+tree reached the registers 1.3 ns earlier at the slow corner (mean 1.790 ns
+from an ideal edge); a top built for it must move its clock balance by the
+difference.
 
 ==================================================  =======================  =======================
 Figure                                              Slow (1.08 V, 125 C)     Fast (1.32 V, -40 C)
 ==================================================  =======================  =======================
-``clk_dsp`` insertion delay, registers              1.584 to 2.007 ns,       0.712 to 0.935 ns,
-                                                    mean 1.790 ns            mean 0.804 ns
-``clk_dsp`` insertion delay, SRAM clock pins        0.694 to 0.837 ns        0.301 to 0.365 ns
-``clk_cfg`` insertion delay, registers              0.807 to 0.851 ns,       0.359 to 0.379 ns,
-                                                    mean 0.827 ns            mean 0.367 ns
-``clk_dsp`` mean arrival with sign-off's driver     2.036 ns                 0.871 ns
-Clock pin capacitance, ``clk_dsp`` / ``clk_cfg``    0.152 / 0.059 pF         0.130 / 0.053 pF
-Stave link setup (``stave_valid``)                  0.378, with OCV 0.565    0.060, with OCV 0.140
-Bus input setup (``bus_in_valid``)                  0.044, with OCV 0.135    -0.041, with OCV -0.001
-Bus input hold (``bus_in_data[7]``)                 0.773, with OCV 0.895    0.365, with OCV 0.419
-Register port setup (``cfg_addr[6]``)               2.749, with OCV 2.950    0.986, with OCV 1.065
-Angle port clock-to-output (``angle_valid``)        3.042, block 3.064       1.339, block 1.346
-Bus output clock-to-output (``bus_out_data[3]``,    2.918, block 2.928       1.277, block 1.278
-fast: ``bus_out_valid``)
-Setup margin for OCV, largest at a data input       0.20 ns                  0.08 ns
-Hold margin for OCV, largest at a data input        0.14 ns                  0.06 ns
-Shift: scan input setup (``scan_in[7]``)            -0.218, with OCV -0.167  -0.139, with OCV -0.117
-Shift: scan input hold (``scan_in[2]``)             1.040, with OCV 1.154    0.548, with OCV 0.597
-Shift: clock-to-output (``scan_out[5]``)            3.569, block 3.576       1.439, block 1.441
-Shift: reset recovery (``rst_dsp_n``)               1.538, with OCV 1.771    0.441, with OCV 0.494
-Shift: reset removal (``rst_dsp_n``)                0.531, with OCV 0.681    0.340, with OCV 0.405
+``clk_dsp`` insertion delay, registers              2.977 to 3.155 ns,       1.189 to 1.265 ns,
+                                                    mean 3.059 ns            mean 1.230 ns
+``clk_dsp`` insertion delay, SRAM clock pins        2.001 to 2.093 ns        0.836 to 0.876 ns
+``clk_cfg`` insertion delay, registers              0.785 to 0.934 ns,       0.320 to 0.383 ns,
+                                                    mean 0.860 ns            mean 0.355 ns
+``clk_dsp`` arrival with sign-off's driver          3.211 to 3.389 ns,       1.254 to 1.330 ns,
+                                                    mean 3.294 ns            mean 1.295 ns
+``clk_dsp`` skew among its registers                0.177 ns                 0.076 ns
+SRAM clock lead on their registers                  0.976 to 1.078 ns        0.360 to 0.411 ns
+Clock pin capacitance, ``clk_dsp`` / ``clk_cfg``    0.143 / 0.046 pF         0.118 / 0.039 pF
+Stave link setup (``stave_valid``)                  -0.218, with OCV 0.064   -0.082, with OCV 0.032
+Bus input setup (``bus_in_valid``)                  -1.125, with OCV -0.978  -0.456, with OCV -0.397
+Bus input hold (``bus_in_data[4]``)                 2.115, with OCV 2.306    0.831, with OCV 0.908
+Register port setup (``cfg_addr[6]``)               2.695, with OCV 2.891    1.000, with OCV 1.075
+Angle port clock-to-output (``angle_residual[3]``)  3.772, block 3.776       1.493, block 1.494
+Bus output clock-to-output (``bus_out_data[3]``)    4.254, block 4.263       1.662, block 1.666
+Setup margin for OCV, largest at a data input       0.28 ns                  0.11 ns
+Hold margin for OCV, largest at a data input        0.23 ns                  0.09 ns
+Shift: scan input setup (``scan_in[7]``)            0.266, with OCV 0.352    0.102, with OCV 0.137
+Shift: scan input hold (``scan_in[4]``)             2.220, with OCV 2.395    0.931, with OCV 1.000
+Shift: clock-to-output (``scan_out[5]``)            5.155, block 5.161       1.973, block 1.976
+Shift: reset recovery (``rst_cfg_n``)               1.245, with OCV 1.376    0.444, with OCV 0.495
+Shift: reset removal (``rst_dsp_n``)                1.791, with OCV 1.999    0.725, with OCV 0.808
 ==================================================  =======================  =======================
+
+The setup figures at the bus and stave inputs are negative because the
+block's registers see the clock about 3 ns after its pin: data may reach
+the pin after the edge there, and must be held correspondingly longer. The
+budgets of the interface description count from the mean register arrival,
+where they are unchanged.
 
 ==================================================  ===========================================================
 Figure                                              Value
 ==================================================  ===========================================================
 Scan chains                                         7 of 815 or 816 flops on ``clk_dsp``, 1 of 263 on ``clk_cfg``
-Static IR drop at the workload's power              0.11% (1.36 mV), worst rail, of 3% each
-Power on the workload (typical, 1.2 V, 25 C)        95.2 mW
+Static IR drop at the workload's power              0.10% (1.26 mV), worst rail, of 3% each
+Power on the workload (typical, 1.2 V, 25 C)        78.7 mW, 11.1 mW of it in the clock network (release 1.0: 95.2 and 27.5 mW)
 ==================================================  ===========================================================

@@ -53,6 +53,11 @@ r10-a/r    8      release     +0.139       0          +0.077     0         0    
 r11-a      8      route       +0.026       0          -0.052     0         0          \-        \-          `power-trials`_
 r11-b/e    8      ECO         +0.111       0          +0.071     0         0          \-        \-          `power-trials`_
 r11-b/s    8      sign-off    +0.111       0          +0.071     0         0          \-        806,270     `power-trials`_
+r12-a/e    8      ECO         +0.111       0          +0.071     0         0          45,175    806,267     `release-1.2`_
+r12-a/s    8      sign-off    +0.111       0          +0.071     0         0          45,175    806,267     `release-1.2`_
+r12-b/e    8      ECO         +0.111       0          +0.071     0         0          45,175    806,267     `release-1.2`_
+r12-b/s    8      sign-off    +0.111       0          +0.071     0         0          45,175    806,267     `release-1.2`_
+r12-b/r    8      release     +0.111       0          +0.071     0         0          45,175    806,267     `release-1.2`_
 =========  =====  ==========  ===========  =========  =========  ========  =========  ========  ==========  ======================================
 
 The flow's timing of run r08-d against sign-off's, endpoint by endpoint, is
@@ -62,7 +67,11 @@ r09-b, by kind of cell, unit, clock gate and tree level, is in
 `power-r09-b`_. Run r10-a rebuilt release 1.0 from a clean clone and
 repeated r09-b bit for bit, its views included. Runs r11-a and r11-b carry
 the low-power clock tree; their tree-stage trials t00 to t06 ran the tree
-stage alone and are in `power-trials`_.
+stage alone and are in `power-trials`_. Runs r12-a and r12-b built release
+1.2 in clean clones (r12-a resumed after routing at a commit whose flow
+differs only in the ECO stage, r12-b from an empty build folder); the
+split wire of r11-b, fixed in their ECO stage, is in `split-wire`_, and
+sign-off's power of release 1.2 by kind of cell in `power-r12`_.
 
 .. _place-corridor: place-corridor.rst
 .. _prototype-length: prototype-length.rst
@@ -79,3 +88,6 @@ stage alone and are in `power-trials`_.
 .. _release-1.1: release-1.1.rst
 .. _power-r09-b: power-r09-b.rst
 .. _power-trials: power-trials.rst
+.. _split-wire: split-wire.rst
+.. _release-1.2: release-1.2.rst
+.. _power-r12: power-r12.rst

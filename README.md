@@ -8,106 +8,120 @@ weight and a residual for every baseline of every range sample. It is one flat
 block on IHP SG13G2, clocked at 137.5 MHz, with six 256x32 SRAMs and a 257-bit
 bus of the imaging block that crosses it west to east in two stages.
 
-![Routed layout of run r09-b](runs/final.png)
+![Routed layout of release 1.2, run r12-b](runs/final.png)
 
 The specification is in `doc/` (`specification.rst`, `interface.rst`,
 `floorplan.rst`, `design_review.rst`, `integration.rst`), the run records in
 `runs/` (`runs/index.rst` lists every run).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit aa56288. It changes only the hand-off views of
-release 1.0 (commit d5e3b08): the RTL, constraints, floorplan and flow are
-those of release 1.0, and so is the layout. `make signoff` in a clean clone
-with `build/` empty (run r10-a, 4 threads) repeated run r09-b exactly, down
-to a bit-identical final database, and gave **SIGNOFF PASS** for level `aoa`
-(30 checks passed, lock not applicable in a clone) with the committed views held equal to a fresh build, and
-the project's own checks passed. `signoff run signoff/aoa.toml --release` on
-that build, from the project's folder, gave SIGNOFF PASS with 31 checks
-passed, the locked limits, the committed views and the record included
-(`runs/release-1.1.rst`). The block is signed off.
+Release 1.2 is the commit that adds this section. It recovers power on the layout of release 1.0
+(commit d5e3b08; release 1.1, commit aa56288, changed only its hand-off
+views): the RTL, constraints, outline, floorplan, clocks, uncertainty, OCV
+and port budgets are unchanged, and the clock network is new. Sign-off
+computes **78.70 mW** on the workload at the typical corner against
+95.19 mW for release 1.0 (17.3% less), **11.15 mW** of it in the clock
+network against 27.54 mW; both targets stand as `[[goal]]` entries of
+`signoff/aoa.toml` (power_mw at most 80, clock_power_mw at most 13.8) and
+pass.
 
-What changed from release 1.0:
+`make signoff SIGNOFF_FLAGS=--record` in a clean clone with `build/` empty
+(run r12-b, 4 threads, commit 90d2cb7, whose flow is that of this release)
+gave **SIGNOFF PASS** for level `aoa` (29 checks passed; lock not
+applicable in a clone, the record written) with the eleven committed views
+held equal to a fresh build, and the project's own checks passed. An
+earlier clean clone, resumed after routing at a commit whose ECO stage is
+this release's (run r12-a), gave the same verdict on a bit-identical final
+database. `signoff run signoff/aoa.toml --release` on the build of r12-b,
+from the project's folder, gave SIGNOFF PASS with 31 checks passed, the
+locked limits, the committed views and the record included
+(`runs/release-1.2.rst`). The block is signed off.
 
-* The hand-off is committed in `handoff/`: the LEF, the Liberty models of
-  both modes at both corners, the SDC of each mode and corner, and the scan
-  chains with their order, each listed under `[[rebuilt]]` in
-  `signoff/aoa.toml`. `handoff/manifest.txt` gives the size and SHA-256 of
-  every view, those kept out of git too, with the run and commit.
-* The SDC views resolve every figure for their corner and source nothing.
-* The LEF carries antenna figures on every connected signal pin.
-* Liberty models of scan shift join the functional ones. None of them
-  carries OCV, because `write_timing_model` sets the derates aside, so
-  `doc/integration.rst` gives the margins that the top must keep.
-* The integration notes give the block's timing under the kit's own cell
-  Liberty beside the platform's, with which it was signed off.
+What changed from release 1.1:
 
-Figures of run r09-b and of its sign-off run, which run r10-a repeated, at
-the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns setup uncertainty
-unless named:
+* The tree stage (`flow/cts.tcl`) builds buf_4 roots, trunks and sink
+  buffers on clusters of 100 um, swaps the register leaves to buf_2 and
+  balances the tree top-down with one buf_1 delay chain for each load,
+  instead of the tree builder's buf_16 tree (`runs/power-trials.rst`, trials
+  t00 to t06; `doc/design_review.rst`, R4-1 to R4-6).
+* The ECO stage rebalances the routed tree on extracted wires in its first
+  two rounds (`flow/eco_clock.tcl`): late branches lose delay cells, early
+  ones gain a chain, and each SRAM's branch is set to a lead of 1.00 ns.
+* The ECO stage finds nets whose wires the extractor splits into two trees
+  and writes their paths again in an order that it joins, with the same
+  shapes (`runs/split-wire.rst`); one net needed it.
+* `make measure-layout` fails on a clk_dsp skew above 0.25 ns or an SRAM
+  clock lead outside 1.00 +- 0.15 ns at the slow corner; `make check-faults`
+  shows both.
+* `make power-report` splits sign-off's power by kind of cell, unit, clock
+  gate and tree level (`runs/power-r09-b.rst` for release 1.0,
+  `runs/power-r12.rst` for release 1.2).
+
+Figures of release 1.2 and of its sign-off run, at the slow corner (1.08 V,
+125 C) with 5% OCV and 0.22 ns setup uncertainty unless named:
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| clk_dsp 137.5 MHz (7.27 ns), setup | slack >= 0 in every mode and corner | +0.139 ns (func), +5.498 ns (shift) | met |
-| Hold | slack >= 0 in every mode and corner | +0.077 ns (fast corner, both modes), +0.217 ns at the slow corner | met |
-| Fit loop, one cycle, no multicycle path | slack >= 0 | +0.309 ns estimate to estimate, all 72 loop endpoints plain one-period checks, none of the 14 exceptions on the loop (`runs/fit-loop.rst`) | met |
+| Power, workload, typical corner | at most 80 mW (16% below release 1.0's 95.2 mW) | 78.70 mW | met |
+| Clock network power (`clock_power_mw`) | at most 13.8 mW (half of release 1.0's 27.5 mW) | 11.15 mW | met |
+| clk_dsp skew at the slow corner (`make measure-layout`) | at most 0.25 ns | 0.177 ns (0.076 ns at the fast corner) | met |
+| SRAM clock lead at the slow corner (DR-10) | 1.00 +- 0.15 ns, every SRAM | 0.976 to 1.078 ns (0.360 to 0.411 ns at the fast corner) | met |
+| clk_dsp 137.5 MHz (7.27 ns), setup | slack >= 0 in every mode and corner | +0.111 ns (func), +5.552 ns (shift); +2.537 and +6.650 ns at the fast corner | met |
+| Hold | slack >= 0 in every mode and corner | +0.071 ns (fast corner, both modes), +0.209 ns at the slow corner | met |
+| Fit loop, one cycle, no multicycle path | slack >= 0 | +0.111 ns estimate to estimate (now the block's worst path), all 72 loop endpoints plain one-period checks, none of the 14 exceptions on the loop (`make fit-loop-report`) | met |
 | Band steps per range sample (workload) | 152 | 152 (8,512 steps, 56 samples) | met |
 | Band steps per pending cycle (workload, the bench's issue monitor) | 1 | 1.000 (8,512 steps in 8,512 pending cycles), 0 stall cycles; `FIT_STALLS` agrees | met |
 | Input rate of the workload | 0.75 MS/s per stave | 9.17 clk_dsp cycles per stave sample | met |
-| Placed cells | 42,053 after placement (corrected from the estimate of 32,000, run r08-d) | 42,055 after placement, 44,166 in the final layout without fill (36,806 synthesized) | met |
+| Placed cells | 42,053 after placement (corrected from the estimate of 32,000, run r08-d) | 45,175 in the final layout without fill (44,166 in release 1.0; 36,806 synthesized) | met |
 | Outline | die area at most 2,347,903 um2 | die 1,865.28 x 1,258.74 um, core 1,845.12 x 1,236.06 um | met |
-| Utilization | 53% at the start | 53.3% at the floorplan, 58.3% of the core in the final layout (cells and macros) | met |
-| SRAM pin distance | every signal pin within 260 um of its cell | 127 to 153 um worst per macro (`make check-floorplan`) | met |
+| Utilization | 53% at the start | 56.6% of the core in the final layout (cells and macros) | met |
+| SRAM pin distance | every signal pin within 260 um of its cell | 127 to 153 um worst per macro (`make check-floorplan`; floorplan unchanged since release 1.0) | met |
 | Pin edges and layers | per interface | `make check-floorplan` passes | met |
 | Signal layers | Metal1 to Metal5, nothing on TopMetal2 | routing check passes; no TopMetal2 in the GDS | met |
-| Static IR drop | 3% per rail | 0.11% (1.36 mV), supplies ideal at the TopMetal1 pins | met |
+| Static IR drop | 3% per rail | 0.10% (1.26 mV), supplies ideal at the TopMetal1 pins | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | no violation | met |
-| SRAM clock lead at the slow corner (DR-10) | about 1.0 ns | 0.93 to 1.18 ns (0.43 to 0.54 ns at the fast corner) | met |
-| clk_dsp insertion delay and skew | (reported) | 1.829 to 2.269 ns, skew 0.440 ns at the slow corner; 0.225 ns at the fast one | measured |
+| clk_dsp insertion delay | (reported) | 3.211 to 3.389 ns, mean 3.294 ns, with sign-off's driver at the slow corner (release 1.0: 1.829 to 2.269 ns); 1.254 to 1.330 ns at the fast one | measured |
 | Scan | 8 chains, full scan | 7 x 815/816 on clk_dsp, 263 on clk_cfg; shift simulation through every chain passes | met |
-| DRC, LVS, antennas | clean | pass | met |
+| DRC, LVS, antennas, parasitics | clean | pass | met |
 | Equivalence with the RTL | registers pair | pass (22 flops that synthesis ties off or merges listed with their reason) | met |
-| Power, sustained workload | (reported) | 95.2 mW at the typical corner | measured |
 | Mutants caught | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | met |
 | Coverage | 90% lines and branches | 100% and 100%, one exclusion (`FIT_STALLS` increment) | met |
 
-The RTL is frozen at commit 3149191, and the outline with it, which is now
-a locked goal of the specification.
+Power by kind of cell, sign-off's per-instance power on the workload
+(`make power-report`):
 
-## Main after release 1.1: power recovery
+| Kind | Release 1.0 cells | mW | Release 1.2 cells | mW |
+|---|---:|---:|---:|---:|
+| flip-flops | 5,971 | 43.26 | 5,971 | 42.92 |
+| clock tree: buffers driving registers | 1,128 | 18.13 | 1,111 | 5.72 |
+| clock tree: buffers driving the tree | 207 | 5.62 | 464 | 2.68 |
+| clock tree: delay cells of the flow's balance | 180 | 0.64 | 745 | 1.28 |
+| clock tree: delay buffers of the tree builder | 40 | 1.12 | 52 | 0.58 |
+| clock tree: split buffers | 56 | 1.47 | 56 | 0.46 |
+| clock tree: SRAM clock buffers | 7 | 0.18 | 7 | 0.15 |
+| clock gates | 72 | 0.39 | 72 | 0.29 |
+| SRAMs | 6 | 6.87 | 6 | 6.87 |
+| combinational: buffers and inverters | 6,731 | 6.00 | 6,749 | 6.05 |
+| combinational: hold delay cells | 685 | 0.86 | 919 | 1.09 |
+| combinational: logic | 27,878 | 10.67 | 27,878 | 10.63 |
+| total (fill and tie cells included) | 131,263 | 95.19 | 136,113 | 78.70 |
 
-Release 1.1 stays the signed-off design. Main holds the next step, a clock
-tree built for power, aimed at 80 mW on the workload (16% below release
-1.0's 95.2 mW) with the clock network at 13.8 mW, clk_dsp skew of 0.25 ns
-and every SRAM clock lead within 1.00 +- 0.15 ns at the slow corner, both
-power figures as `[[goal]]` entries of `signoff/aoa.toml`. The RTL is
-unchanged. The tree stage builds buf_4 trunks with buf_2 leaves and one
-buf_1 delay chain per load, and the ECO stage rebalances the routed tree on
-extracted wires (`runs/power-trials.rst`, `runs/power-r09-b.rst`,
-`doc/design_review.rst` R4-1 to R4-6). `make measure-layout` now fails on
-skew and SRAM lead.
-
-Run r11-b, the state of main, built the new tree from a clean build
-folder through routing (r11-a) and the three-round ECO, then ran `make
-signoff SIGNOFF_FLAGS=--record` (4 threads). Sign-off measured 78.70 mW
-on the workload (release 1.0: 95.19 mW), 11.15 mW of it in the clock
-network (27.54 mW), and both goals pass; clk_dsp skew 0.177 ns and SRAM
-leads 0.976 to 1.078 ns at the slow corner (`make measure-layout` passes);
-setup +0.111 ns and hold +0.071 ns in both modes at every corner; 27 checks
-passed. The run is not signed off. `parasitics` fails: two pins of one net
-(`net10202`) lie off its extracted RC network at every corner, an open that
-is already in the route stage's own extraction while LVS and the routing
-check pass; it stands in `signoff/pending` until its cause is found.
-`rebuilt` failed in that run on the views of release 1.1 and passes on the
-views of r11-b now in `handoff/`. No clean-clone run and no release run of
-this tree has been made yet, so `runs/signoff.csv` holds r11-b's figures
-and release 1.2 is not released. Power by kind of cell against release 1.0
-is in `runs/power-trials.rst`. The hand-off of release 1.1 is that of
-commit aa56288; `handoff/` on main holds run r11-b's views.
+The RTL is frozen at commit 3149191, and the outline with it, which is a
+locked goal of the specification. No RTL change was made for release 1.2:
+the register leaves, not the registers, held the power that the layout
+could recover, and the flip-flops' own 42.9 mW are now 54.5% of the total.
 
 ## Closed and open
 
-Closed in this release: the slew misses at `u_ring_even`, whose cause was
+Closed in release 1.2: the power and clock-network targets; the clk_dsp
+skew (0.440 ns in release 1.0, 0.177 ns now) and the angle-store SRAM
+leads (1.18 ns, now 0.976 to 1.078 ns for all six SRAMs), both now failing
+`make measure-layout` when missed; and the open of `net10202` that sign-off
+found in the first layout of the new tree (run r11-b), an extractor effect
+that the ECO stage now works around (`runs/split-wire.rst`).
+
+Closed in release 1.0: the slew misses at `u_ring_even`, whose cause was
 the blockages behind the angle-store SRAMs (the pair now faces itself in
 the south-east, `runs/floorplan-east.rst`); the register comparison with
 the RTL (synthesis keeps the RTL's array register names); the disagreement
@@ -137,12 +151,17 @@ Open points and known weaknesses:
   * The `FIT_STALLS` increment can't run, because a ready baseline always
     issues; it is excluded from coverage, and the bench's own monitor
     measures stalls instead.
-* The clock tree of clk_dsp spreads 0.440 ns at the slow corner (0.233 ns
-  in run r08-d); the clock checks pass, since the registers on port paths
-  lie within 0.233 ns of their mean.
-* The SRAM clock lead of the two angle-store macros is 1.18 ns, above the
-  1.00 +- 0.15 ns that the layout measurement prints; hold and setup at
-  their pins pass.
+* The low-power tree is 1.3 ns longer than release 1.0's at the slow
+  corner (mean 3.29 ns with sign-off's driver), so a top built for release
+  1.0 must move its clock balance (`doc/integration.rst`, Figures), and the
+  scan enable's hold after a clk_dsp edge grows to 1.04 ns at the slow
+  corner. The tree's 745 buf_1 delay cells draw 1.28 mW, and the later
+  clock brought 234 more hold delay cells (0.23 mW).
+* The fit loop is now the block's worst setup path, at +0.111 ns.
+* The extractor orders a wire's paths into a tree in a way that depends on
+  the order the router wrote them; the ECO stage reorders the paths of any
+  net it finds split and stops if that fails, but the tool's behaviour is
+  not changed (`runs/split-wire.rst`).
 * The fit monitor of the bench rebuilds the issue rule from the ports with
   two pipeline latencies of the RTL (51 and 5 cycles) as constants, and
   places 4 of 1,064 issues of the workload only to within a cycle.
@@ -150,11 +169,11 @@ Open points and known weaknesses:
   elaborate the RTL's whole-array assignments.
 * The Liberty models carry no OCV: `write_timing_model` sets the derates
   aside (`make -C views ocv-probe`), so the top keeps the block's margins of
-  up to 0.20 ns of setup and 0.14 ns of hold at its inputs
+  up to 0.28 ns of setup and 0.23 ns of hold at its inputs
   (`doc/integration.rst`, Timing in the top).
 * Under the kit's own revision of the cell Liberty, with its pin
   capacitance ranges, the block misses setup in functional mode at the slow
-  corner by 0.137 ns (TNS -0.451 ns) on the cross lane; it was signed off
+  corner by 0.119 ns (TNS -0.660 ns) on the cross lane; it was signed off
   and modelled with the flow platform's revision, where it passes.
 * The LEF gives the gate and diffusion areas behind each pin, but no metal
   areas of the block's own wires, and a diode joined above the pin's layer
