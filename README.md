@@ -16,7 +16,7 @@ The specification is in `doc/` (`specification.rst`, `interface.rst`,
 
 ## Release 1.2
 
-Release 1.2 is the commit that adds this section. It recovers power on the layout of release 1.0
+Release 1.2 is commit 7ba61da. It recovers power on the layout of release 1.0
 (commit d5e3b08; release 1.1, commit aa56288, changed only its hand-off
 views): the RTL, constraints, outline, floorplan, clocks, uncertainty, OCV
 and port budgets are unchanged, and the clock network is new. Sign-off
