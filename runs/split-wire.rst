@@ -73,6 +73,13 @@ Seen to work and to find a bad input:
   and the written database orders with no split net (a scratch session
   running the stage's two procedures on that database).
 * r10-a's final database: no split net.
+* Runs r12-a and r12-b (release 1.2): after the third ECO round the stage
+  found ``net10202`` alone, wrote its paths in reverse order and found no
+  split net on the next pass; sign-off's ``parasitics`` check passed 3 of 3
+  corners, and the final DEF differs from run r11-b's only in the order of
+  that net's paths (`release-1.2`_).
+
+.. _release-1.2: release-1.2.rst
 
 Open
 ----
