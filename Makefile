@@ -42,9 +42,10 @@ early: place
 check-floorplan: place
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
-ci: model formal mutants place early check-floorplan
+ci: model formal mutants place early check-floorplan eco-mutants eco-released-bench
 
-# everything to GDS, then the whole sign-off run and the project's own checks
+# everything to GDS, then the whole sign-off run and the project's own checks,
+# for release 1.2 and then for the stave-enable ECO on its layout
 gds:
 	$(MAKE) -C flow gds
 
@@ -56,6 +57,14 @@ signoff: gds
 	$(MAKE) check-reset-x NETLIST=build/signoff/aoa/layout/final.v || status=1; \
 	$(MAKE) check-topmetal2 LAYOUTS=build/flow/final.gds || status=1; \
 	$(MAKE) measure-layout MEASURE_ODB=build/flow/final.odb || status=1; \
+	$(MAKE) eco eco-views || status=1; \
+	$(SIGNOFF) run signoff/aoa_stave_enable.toml $(SIGNOFF_FLAGS) --out build/signoff/aoa_stave_enable -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/aoa_stave_enable.toml --only design,bench,gatesim -D design=$(ECO_SRC)/design_released_bench.json \
+	  --out build/signoff/aoa_stave_enable_released_bench -j $(THREADS) || status=1; \
+	$(MAKE) check-scan SCAN_NETLIST=$(ECO_FLOW)/final.odb SCAN_CHAINS=$(ECO_FLOW)/scan_chains.tsv || status=1; \
+	$(MAKE) check-reset-x NETLIST=build/signoff/aoa_stave_enable/layout/final.v || status=1; \
+	$(MAKE) check-topmetal2 LAYOUTS=$(ECO_FLOW)/final.gds || status=1; \
+	$(MAKE) measure-layout MEASURE_ODB=$(ECO_FLOW)/final.odb MEASURE_DIR=build/checks/layout_stave_enable || status=1; \
 	exit $$status
 
 # hand-off views of the final layout (GDS, LEF, netlist and scan chains,
@@ -70,6 +79,7 @@ handoff:
 
 include scripts/checks.mk
 include scripts/power.mk
+include eco/stave_enable/eco.mk
 
 clean:
 	rm -rf build/flow build/signoff build/formal

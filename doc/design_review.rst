@@ -191,3 +191,44 @@ R4-6      The per-branch activity of the power         low       None           
 Cases that passed in the review: no misclassified net in the leaf swap or
 the balance (only buf_1 to buf_8, clock gates, flops and SRAM clock pins
 load the clock nets), no fanout over 8, and no loop in the balance.
+
+
+Review of the stave-enable ECO
+------------------------------
+
+The plan of release 1.3, which adds ``STAVE_ENABLE`` as a functional ECO on
+the signed-off layout of release 1.2 (`Espinho-AOA specification`, Band
+table, commits and counters), was reviewed before any change to that
+layout. Each finding below was shown with a concrete failing case and fixed
+in the plan or given the reason why no fix is needed, and each names the
+test or run that covers it. The ECO's sign-off configuration is
+``signoff/aoa_stave_enable.toml``.
+
+========  ===========================================  ========  ==========================================  ==========================================
+Id        Failing case                                 Severity  Fix                                         Covered by
+========  ===========================================  ========  ==========================================  ==========================================
+E-1       Legalizing the new cells pushes start cells  high      New cells only in free sites, with every    The frozen check and the ``cells_moved``
+          aside, or the cells that the patch leaves              start cell held in place while they are     goal (no cell moved) of the ECO's
+          without loads (the fit loop's threshold                placed; cells left without loads are        sign-off run
+          select and compare) disappear unlisted, and            removed and listed in the ``[frozen]``
+          the frozen check fails on a moved or                   table with their reason
+          removed start cell
+E-2       The enable folded into the accept inside     high      The accept is computed in the scaler's      Placed timing report of the paths into
+          the fit loop lengthens the step-0 preset               output stage from the step's threshold      and out of ``u_scaler.out_accept``;
+          path, which failed by -0.212 ns in run                 and enable bits and registered              setup at sign-off at both corners
+          r08-c (``u_scaler.out_step[2]_reg`` to                 (``u_scaler.out_accept``); the loop takes
+          ``u_fit_loop.loop_preset[6]_reg``)                     it as a register
+E-3       One hand-off folder cannot pass both         high      The ECO's views stand in a folder of their  Both configurations' rebuilt checks pass
+          sign-offs: release 1.2's ``[[rebuilt]]``               own, ``handoff_stave_enable/``;             in one ``make signoff``
+          holds ``handoff/`` equal to release 1.2's              ``handoff/`` stays release 1.2's
+          views, the ECO's to its own
+E-4       The ECO's configuration includes             low       None: not a fault, the included limits are  ``--only lock`` on the ECO's
+          ``signoff/aoa.limits.toml``, whose name is             the locked file itself, unchanged           configuration in CI
+          not that of the configuration, and the
+          lock could reject it
+E-5       After a ``clk_cfg`` reset alone the staging  medium    Software writes ``STAVE_ENABLE`` after a    The ECO's bench case of a ``clk_cfg``
+          enable reloads 0xFFFFF while the steps keep            ``clk_cfg`` reset and before its next       reset alone followed by a repeated
+          their values, so a repeated COMMIT installs            COMMIT (`Espinho-AOA interface`,            COMMIT
+          every stave and a failed stave is back in              Registers)
+          the fit
+========  ===========================================  ========  ==========================================  ==========================================

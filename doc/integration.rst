@@ -149,7 +149,9 @@ gate areas range from 0.1092 um2 (``angle_ready`` and 316 other pins) to
 The nine write-data inputs that no register reads (``cfg_wdata[3]`` to
 ``[7]`` and ``[12]`` to ``[15]``, see the register map in `Espinho-AOA
 interface`) connect to nothing inside the block and carry no figures. The
-LEF check names them and fails on any other pin without its figures.
+LEF check names them and fails on any other pin without its figures. From
+release 1.3 they reach the stave enable register and carry figures (see
+Release 1.3 below).
 
 The abstract gives no metal areas of the block's own wires from a pin to its
 gates, so the top's check counts only the top's metal against them. A diode
@@ -326,6 +328,47 @@ What the top provides
   the gate and diffusion areas in the abstract (Antennas, above).
 * Metal fill. The block's layout, SRAMs included, holds none.
 * Power planning with the block's own figure. The models carry no power.
+
+Release 1.3 (stave enable)
+--------------------------
+
+Release 1.3 adds the register ``STAVE_ENABLE`` (address 0x20), which leaves
+the staves that software disables out of the fit (`Espinho-AOA interface`,
+Registers). It is built as a functional ECO on the signed-off layout of
+release 1.2. The new cells are placed in free sites, no cell of release 1.2
+moves, and the changed nets are routed incrementally. For the top this
+means the following:
+
+* No port changes. The outline and the pins are those of release 1.2.
+* After a ``clk_cfg`` reset, software must write ``STAVE_ENABLE`` again
+  before its next COMMIT, because the register reloads 0xFFFFF (every stave
+  enabled) after that reset while the STEP registers keep their values. At
+  0xFFFFF the block behaves as release 1.2, so software that never writes
+  the register sees no change.
+* The nine ``cfg_wdata`` pins that release 1.2 leaves unread now reach the
+  enable register. They carry antenna figures in the ECO's LEF, like every
+  other input, and the functional models of release 1.3 have setup and hold
+  arcs for them.
+* The hand-off views of release 1.3 stand in ``handoff_stave_enable/``, in
+  the same form as release 1.2's. ``handoff/`` stays release 1.2's, and the
+  figures at the end of this document are release 1.2's.
+
+The antenna figures of the nine pins are those of the ECO's LEF
+(``handoff_stave_enable/aoa_top.lef``):
+
+==================  ==========================  ==========================
+Pin                 ANTENNAGATEAREA (um2)       ANTENNADIFFAREA (um2)
+==================  ==========================  ==========================
+``cfg_wdata[3]``    see the ECO's LEF           see the ECO's LEF
+``cfg_wdata[4]``    see the ECO's LEF           see the ECO's LEF
+``cfg_wdata[5]``    see the ECO's LEF           see the ECO's LEF
+``cfg_wdata[6]``    see the ECO's LEF           see the ECO's LEF
+``cfg_wdata[7]``    see the ECO's LEF           see the ECO's LEF
+``cfg_wdata[12]``   see the ECO's LEF           see the ECO's LEF
+``cfg_wdata[13]``   see the ECO's LEF           see the ECO's LEF
+``cfg_wdata[14]``   see the ECO's LEF           see the ECO's LEF
+``cfg_wdata[15]``   see the ECO's LEF           see the ECO's LEF
+==================  ==========================  ==========================
 
 Figures
 -------

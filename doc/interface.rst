@@ -110,18 +110,20 @@ Registers
 ``cfg_addr`` is a word address. Addresses not listed read as zero and ignore
 writes. Bits not listed read as zero.
 
-=======  ===========  ======  ====================================================
-Address  Name         Access  Fields
-=======  ===========  ======  ====================================================
-0x00     CONTROL      W       bit 0 COMMIT, bit 1 SNAPSHOT (write 1 to start)
-0x01     STATUS       R       bit 0 COMMIT_BUSY, bit 1 SNAPSHOT_BUSY,
-                              bit 2 TABLE_VALID, bit 3 STAVE_ERROR,
-                              bit 4 DSP_ACTIVE
-0x02     BAND_STEPS   R       band steps issued, at the last snapshot
-0x03     FIT_STALLS   R       fit stall cycles, at the last snapshot
-0x08+i   STEP i       RW      bits 2:0 BAND, bits 11:8 THRESHOLD,
-         (i = 0..7)           bits 31:16 RATIO, of fit step i (step 0 coarsest)
-=======  ===========  ======  ====================================================
+=======  ============  ======  ====================================================
+Address  Name          Access  Fields
+=======  ============  ======  ====================================================
+0x00     CONTROL       W       bit 0 COMMIT, bit 1 SNAPSHOT (write 1 to start)
+0x01     STATUS        R       bit 0 COMMIT_BUSY, bit 1 SNAPSHOT_BUSY,
+                               bit 2 TABLE_VALID, bit 3 STAVE_ERROR,
+                               bit 4 DSP_ACTIVE
+0x02     BAND_STEPS    R       band steps issued, at the last snapshot
+0x03     FIT_STALLS    R       fit stall cycles, at the last snapshot
+0x08+i   STEP i        RW      bits 2:0 BAND, bits 11:8 THRESHOLD,
+         (i = 0..7)            bits 31:16 RATIO, of fit step i (step 0 coarsest)
+0x20     STAVE_ENABLE  RW      bits 19:0 ENABLE, bit s enables stave s
+                               (release 1.3 on, 0xFFFFF after a ``clk_cfg`` reset)
+=======  ============  ======  ====================================================
 
 CONTROL reads as zero. Writing 1 to COMMIT starts a commit of the staging
 table unless one is busy, and writing 1 to SNAPSHOT starts a counter
@@ -133,8 +135,30 @@ cycles late. DSP_ACTIVE is 0 while ``clk_dsp`` logic is in reset or clears
 the history. BAND_STEPS and FIT_STALLS are undefined until the first snapshot
 after power-up.
 
-A typical start-up writes STEP 0 to 7, writes COMMIT, polls STATUS until
-COMMIT_BUSY is 0 and TABLE_VALID is 1, and then lets stave samples flow.
+STAVE_ENABLE exists from release 1.3 on. In earlier releases address 0x20
+reads as zero and ignores writes like any other unlisted address. Bit ``s``
+enables stave ``s``, and bits 31:20 read as zero. Baseline ``b`` is used only
+when staves ``b`` and ``b + 1`` are both enabled. The steps of a baseline that
+is not used are not accepted, so its record reads as a baseline without echo
+(weight 0, residual 0, the sine of its start estimate). The number, order and
+timing of records at the angle port do not change. A disabled stave is still
+taken at the stave link, framed and checked, and its framing errors still set
+STAVE_ERROR. With every stave enabled the block behaves exactly as release
+1.2.
+
+STAVE_ENABLE belongs to the staging table. Its writes follow the rules of
+the STEP registers, and a COMMIT copies it into the active table together
+with the steps, so the enables never change within a range sample. Like the
+STEP registers it takes no reset, but it loads 0xFFFFF (every stave enabled)
+in the first ``clk_cfg`` cycle after a ``clk_cfg`` reset ends. A ``clk_dsp``
+reset does not touch it. After a ``clk_cfg`` reset, software must write
+STAVE_ENABLE again before its next COMMIT, because the STEP registers keep
+their values through that reset and a COMMIT repeated without the write
+installs 0xFFFFF.
+
+A typical start-up writes STEP 0 to 7 (and STAVE_ENABLE from release 1.3),
+writes COMMIT, polls STATUS until COMMIT_BUSY is 0 and TABLE_VALID is 1, and
+then lets stave samples flow.
 
 Requests on one resource
 ------------------------
@@ -152,13 +176,16 @@ unread                                              ``b - 1``) have read it. ``s
 History reads and the new sample's write            At most two accesses per macro in one cycle, on
                                                     different words. The write takes the port and word
                                                     that branch 0 does not read.
-Register access during a commit                     Reads return the staging table. Writes to STEP
-                                                    registers are acknowledged and ignored while
-                                                    COMMIT_BUSY is 1. A second COMMIT is ignored.
+Register access during a commit                     Reads return the staging table, so a read of
+                                                    STAVE_ENABLE gives the staged enables, not those
+                                                    in use. Writes to STEP registers and STAVE_ENABLE
+                                                    are acknowledged and ignored while COMMIT_BUSY
+                                                    is 1. A second COMMIT is ignored.
 A commit while an earlier one is pending            The later table replaces the earlier one in the
                                                     idle copy, once no baseline still reads that copy.
                                                     Range samples use the old table or the later one,
-                                                    never a mix within a sample.
+                                                    never a mix within a sample. The enables go with
+                                                    their table.
 Register access while ``clk_dsp`` logic is in       Every register can be read and written. A COMMIT
 reset                                               or SNAPSHOT request stays busy until the ``clk_dsp``
                                                     reset has ended, and is then served.
@@ -166,4 +193,13 @@ Counter read during a snapshot                      Returns the previous snapsho
                                                     after SNAPSHOT_BUSY is 0 to get the new one.
 ``cfg_req`` and ``rst_cfg_n`` release in one cycle  The request is served in the first cycles after the
                                                     reset ends.
+``clk_cfg`` reset during traffic or a commit        A commit in progress is captured with the staging
+                                                    table as it stood before the reset, or not at all.
+                                                    From release 1.3, STAVE_ENABLE reloads 0xFFFFF
+                                                    only after the reset, when the commit request has
+                                                    been low for at least 60 ns, so no capture sees
+                                                    the reload. Writes to the staging table are
+                                                    ignored while COMMIT_BUSY is still 1 after the
+                                                    reset. Software waits for COMMIT_BUSY = 0, writes
+                                                    STAVE_ENABLE and then repeats the COMMIT.
 ==================================================  ===================================================

@@ -218,7 +218,9 @@ read to the angle-store write has a fixed latency and no stall.
 
 A band step reads the band index of its step from the active table at issue,
 and each baseline carries a one-bit table select from its issue. The ratio is
-read with that select at the scaler and the threshold at the fit loop.
+read with that select at the scaler. The threshold is read at the fit loop in
+release 1.2, and from release 1.3 in the scaler's output stage together with
+the stave enables.
 
 Cross lane (aoa_cross_lane, aoa_cordic)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,7 +269,9 @@ that the loop needs and that does not depend on the estimate:
 * the midpoints ``m_lo = (c_-1 + c_0) >>> 1`` and ``m_hi = (c_0 + c_+1) >>> 1``,
 * the loop shift ``s = (15 - w) >> 1``, from 0 to 7,
 * for each candidate ``c'_t = c_t + 2^(s-1)`` (``c_t`` when ``s`` = 0) in
-  19 bits, its high part ``c'_t >>> s`` and its low part ``c'_t mod 2^s``.
+  19 bits, its high part ``c'_t >>> s`` and its low part ``c'_t mod 2^s``,
+* from release 1.3, the step's accept (see the fit loop below), registered
+  in ``u_scaler.out_accept``.
 
 Fit loop (aoa_fit_loop)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -275,8 +279,9 @@ Fit loop (aoa_fit_loop)
 The loop takes one band step per cycle. Let ``est_in`` be the estimate that
 enters a step: ``est`` itself, except for step 0 of baseline 0, where it is
 the start value ``3 x seed`` when the seed-valid flag is set and 0 otherwise.
-A step is accepted when ``w >= threshold`` of its step. An accepted step
-picks the candidate nearest ``est_in``::
+A step is accepted when ``w >= threshold`` of its step and, from release
+1.3, baseline ``b`` is used, which needs staves ``b`` and ``b + 1`` both
+enabled. An accepted step picks the candidate nearest ``est_in``::
 
     t = -1 if est_in < m_lo,  +1 if est_in > m_hi,  else 0
 
@@ -287,6 +292,18 @@ and updates::
 A step that is not accepted leaves ``est = est_in``. Step 0 of baseline ``b``
 above 0 starts from the estimate that baseline ``b - 1`` ended with, which is
 the value held in ``est``.
+
+A baseline that is not used is treated exactly like one whose steps all fall
+below their thresholds. Its record has weight 0, residual 0 and the sine of
+its start estimate, baseline ``b + 1`` starts from that same estimate, and a
+record of baseline 0 with weight 0 does not set the seed-valid flag. The
+number, order and timing of the records do not change.
+
+In release 1.2 the loop reads the threshold and compares the weight itself.
+From release 1.3 the scaler's output stage forms the accept from the
+threshold and enable bits of the step's table copy, and the loop takes it
+from that register. The enable therefore adds nothing to the loop's
+estimate-to-estimate path or to its step-0 preset path.
 
 The RTL computes the update in the equal form::
 
@@ -354,17 +371,31 @@ The band table has 8 fit steps, coarse first. Each step holds a band index
 (``aoa_cfg_regs``). A commit copies it into the active table in the
 ``clk_dsp`` domain (``aoa_band_table``).
 
+From release 1.3 the table also holds a stave enable of 20 bits, one per
+stave (``STAVE_ENABLE``), so that a stave whose hydrophone fails can be left
+out of the fit. It is staged in ``u_cfg_regs.stave_enable`` and copied with
+the steps into ``u_band_table.g_copy[c].enable``. Only the fit uses it. A
+disabled stave is still taken at the stave port, framed, filtered and
+written to the ring, and its framing errors still set ``STAVE_ERROR``. With
+every stave enabled, which is the value after a ``clk_cfg`` reset, the block
+behaves exactly as release 1.2. Release 1.3 is built as a functional ECO on
+the signed-off layout of release 1.2.
+
 The active table is double-buffered. A commit fills the idle copy and sets a
 pending flag, and the first baseline-0 issue after it switches to that copy.
 Every baseline uses one copy throughout: its band index at the ring read, its
-ratio at the scaler and its threshold at the loop.
+ratio at the scaler and its threshold at the loop (release 1.2), or its
+threshold and enables at the scaler's output stage (release 1.3). A range
+sample thus sees one set of enables from its first baseline to its last.
 
 A capture into the idle copy waits while any baseline issued with that copy
 can still read it. The table unit counts, for each copy, the baselines issued
-with it whose step 7 has not yet passed the threshold read in the fit loop,
-and captures only into a copy whose count is zero. A capture never happens
-in a cycle with a baseline-0 issue. A commit that arrives while an earlier
-one is pending replaces it in the idle copy.
+with it whose step 7 has not yet retired at the fit loop's input, and
+captures only into a copy whose count is zero. In release 1.2 the retire is
+the cycle of the last threshold read. In release 1.3 the last table read, in
+the scaler, comes one cycle ahead of the retire, so the count still covers
+it. A capture never happens in a cycle with a baseline-0 issue. A commit
+that arrives while an earlier one is pending replaces it in the idle copy.
 
 After a ``clk_dsp`` reset the active table is invalid. ``TABLE_VALID`` reads
 0, no baseline issues and ``stave_ready`` stays low until a commit has filled
@@ -418,7 +449,10 @@ A ``clk_cfg`` reset alone:
   counter snapshot as they were (these held registers take no reset),
 * leaves the DSP running on its active table. A commit in progress is either
   captured with the unchanged staging table or not at all, so software
-  repeats it.
+  repeats it,
+* from release 1.3, loads 0xFFFFF into the staging stave enable in the first
+  ``clk_cfg`` cycle after the reset ends, while the steps keep their values.
+  Software therefore writes ``STAVE_ENABLE`` again before its next commit.
 
 **Minimum reset length.** Both resets must stay low for at least 60 ns. A
 ``clk_dsp`` reset must be seen by the ``clk_cfg`` side, whose two-flop
@@ -449,10 +483,22 @@ are idempotent. The status bits ``TABLE_VALID``, ``STAVE_ERROR`` and
 ``DSP_ACTIVE`` cross through two-flop synchronizers as levels. Every crossing
 is bounded in the constraints by one ``clk_dsp`` period.
 
+From release 1.3 the held data also include the staging stave enable
+(``u_cfg_regs.stave_enable``) and the enable bits of both table copies, and
+none of them takes a reset. The staging enable gets its value of 0xFFFFF
+after a ``clk_cfg`` reset from a flag flop (``u_cfg_regs.enable_loaded``)
+that the reset clears, and which loads the register in the first ``clk_cfg``
+cycle after the reset ends. By then the commit request has been low for the
+whole reset, at least 60 ns and so more than eight ``clk_dsp`` cycles, and
+no capture is under way.
+
 **Clock gates.** Clock gates are ``aoa_clock_gate``, a wrapper of
 ``sg13g2_slgcp_1`` with its test enable on ``scan_en``. They gate the bus
 stages on valid, each data-path unit on its pipeline valid, and the register
-file on writes.
+file on writes. From release 1.3 the staging stave enable has a gate of its
+own (``u_cfg_regs.u_cg_enable``), opened by a write and by the reload after
+a ``clk_cfg`` reset, and the enable bits of each table copy sit behind that
+copy's gate.
 
 **Scan.** Full scan: every flip-flop is a scan flop in 8 chains, 0 to 6 on
 ``clk_dsp`` and 7 on ``clk_cfg``, stitched by placement. No chain crosses a
