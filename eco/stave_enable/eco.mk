@@ -92,7 +92,7 @@ $(ECO_FLOW)/gds.hash: $(ECO_FLOW)/final.odb FORCE
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/gds.hash
 	$(call eco_run,gds,openroad -exit -no_init $(CURDIR)/flow/gds.tcl)
 
-eco: eco-synth $(ECO_FLOW)/final.gds
+eco: eco-synth $(ECO_FLOW)/final.gds $(ECO_FLOW)/reports/eco.png
 
 # the ECO's hand-off views, beside release 1.2's
 ECO_VIEWS := $(ECO_BUILD)/views
@@ -116,3 +116,7 @@ eco-mutants: eco-src
 eco-released-bench: eco-src
 	$(SIGNOFF) run $(ECO_CONFIG) --only design,bench -D design=$(ECO_SRC)/design_released_bench.json \
 	  --out build/signoff/eco-released-bench -j $(THREADS)
+
+# picture with the new cells marked
+$(ECO_FLOW)/reports/eco.png: $(ECO_FLOW)/final.gds $(ECO_DIR)/image.tcl $(ECO_DIR)/image.py
+	$(call eco_run,image,tclsh $(ECO_DIR)/image.tcl)

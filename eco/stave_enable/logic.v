@@ -37,7 +37,7 @@ module eco_stave_enable_logic (
 
   // STAVE_ENABLE write, reload and read
   // A read of 0x20 found zero in release 1.2, so its data joins the old next
-  // state of cfg_rdata by an OR.
+  // state of cfg_rdata by an OR. A read in the reload cycle sees the reload.
   wire access;
   wire selected;
   wire enable_reload;
@@ -51,6 +51,6 @@ module eco_stave_enable_logic (
   assign enable_read   = access & ~cfg_write & selected;
   assign enable_gate   = enable_write | enable_reload;
   assign enable_next   = cfg_wdata | {20{enable_reload}};
-  assign rdata_next    = rdata_before | ({20{enable_read}} & stave_enable);
+  assign rdata_next    = rdata_before | ({20{enable_read}} & (stave_enable | {20{enable_reload}}));
 
 endmodule

@@ -2,6 +2,7 @@
 # the table's enable bits, the accept register and their logic, and places
 # the new cells in free sites with every start cell locked
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/reports.tcl
 set eco_dir $::env(ECO_DIR)
 read_db $::env(START_ODB)
 read_views
@@ -157,9 +158,14 @@ for {set bit 0} {$bit < 20} {incr bit} {
   attach [lindex $copy_enable [expr {20 + $bit}]] D [[$cell findITerm Q] getNet]
 }
 
-# the staging register's clock gate, beside the step gates
+# The staging register's clock gate stands beside the step gates, but takes
+# its clock one level above theirs, at the input of the buffer that drives
+# them: its register finds free sites only over some 300 um, and on the
+# step gates' own net its leaves came 0.1 to 0.17 ns later than the latest
+# step register (runs e01-a to e01-c). Delay cells below bring it back.
+set step_clock [[[pin_net u_cfg_regs.g_step\[0\].u_cg_step.u_cell CLK] getFirstOutput] getInst]
 set gate [add_cell sg13g2_slgcp_1 u_cfg_regs.u_cg_enable.u_cell]
-attach $gate CLK [pin_net u_cfg_regs.g_step\[0\].u_cg_step.u_cell CLK]
+attach $gate CLK [[$step_clock findITerm A] getNet]
 attach $gate SCE [pin_net u_cfg_regs.g_step\[0\].u_cg_step.u_cell SCE]
 attach $gate GATE [add_net u_cfg_regs.enable_gate]
 attach $gate GCLK [add_net u_cfg_regs.gclk_enable]
@@ -372,10 +378,14 @@ set core [$block getCoreArea]
 foreach cell $added {
   dict set position [$cell getName] [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
 }
+set fixed {}
 proc settle {rounds} {
-  global added position
+  global added position fixed
   for {set round 0} {$round < $rounds} {incr round} {
     foreach cell $added {
+      if {[dict exists $fixed [$cell getName]]} {
+        continue
+      }
       set sum_x 0
       set sum_y 0
       set count 0
@@ -454,6 +464,28 @@ proc join_leaf {cell leaves} {
   }
   attach $cell CLK $best
   puts $summary "[$cell getName]: clock leaf [$best getName], [format %.1f [um $best_gap]] um away"
+  place_among $cell [lmap iterm [$best getITerms] {
+    expr {[$iterm isInputSignal] && [$iterm getInst] ne $cell ? [$iterm getInst] : [continue]}
+  }]
+}
+
+# A new cell that must stand with a group of start cells (a flop with the
+# other sinks of its leaf) goes to their mean and stays there.
+proc place_among {cell group} {
+  global position fixed
+  set sum_x 0
+  set sum_y 0
+  foreach inst $group {
+    if {[dict exists $position [$inst getName]]} {
+      lassign [dict get $position [$inst getName]] x y
+    } else {
+      lassign [center $inst] x y
+    }
+    incr sum_x $x
+    incr sum_y $y
+  }
+  dict set position [$cell getName] [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+  dict set fixed [$cell getName] 1
 }
 
 join_leaf $accept_reg [leaves_of {u_scaler.out_*_reg}]
@@ -465,23 +497,33 @@ foreach copy {0 1} {
 }
 join_leaf $loaded_reg [leaves_of {u_cfg_regs.c*_reg}]
 
-# The staging register's gate drives a root buffer and three leaves of at
-# most seven flops, as the step gates do.
+# The staging register's gate drives a root buffer and four buf_4 leaves of
+# five flops each, spread as its flops are.
+set step_flops [lmap inst [$block getInsts] {
+  expr {[string match {u_cfg_regs.g_step*value*_reg} [plain_name [$inst getName]]] ? $inst : [continue]}
+}]
+set step_gates [lmap inst [$block getInsts] {
+  expr {[string match {u_cfg_regs.g_step*u_cg_step.u_cell} [plain_name [$inst getName]]] ? $inst : [continue]}
+}]
+foreach cell $staging {
+  place_among $cell $step_flops
+}
+place_among $gate $step_gates
 set root_buffer [add_cell $cts_root_buffer clkbuf_0_u_cfg_regs.gclk_enable]
 attach $root_buffer A [must_net u_cfg_regs.gclk_enable]
 attach $root_buffer X [add_net clknet_0_u_cfg_regs.gclk_enable]
-set ordered [lsort -command {apply {{a b} {
-  global position
-  expr {[lindex [dict get $position [$a getName]] 0] - [lindex [dict get $position [$b getName]] 0]}
-}}} $staging]
-for {set leaf 0} {$leaf < 3} {incr leaf} {
-  set buffer [add_cell $clock_leaf_buffer clkbuf_1_${leaf}__f_u_cfg_regs.gclk_enable]
+set enable_leaves 4
+set enable_leaf_size 5
+for {set leaf 0} {$leaf < $enable_leaves} {incr leaf} {
+  set buffer [add_cell $cts_sink_buffer clkbuf_1_${leaf}__f_u_cfg_regs.gclk_enable]
   attach $buffer A [must_net clknet_0_u_cfg_regs.gclk_enable]
   set net [add_net clknet_1_${leaf}__leaf_u_cfg_regs.gclk_enable]
   attach $buffer X $net
-  foreach cell [lrange $ordered [expr {$leaf * 7}] [expr {$leaf * 7 + 6}]] {
+  set group [lrange $staging [expr {$leaf * $enable_leaf_size}] [expr {($leaf + 1) * $enable_leaf_size - 1}]]
+  foreach cell $group {
     attach $cell CLK $net
   }
+  place_among $buffer $group
 }
 
 # scan enable of the nearest scan flop of the start design
@@ -509,6 +551,21 @@ foreach cell $added {
 }
 settle 30
 
+# Legalizes the given new cells with every other cell locked.
+proc legalize {cells} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {$inst ni $cells} {
+      dict set kept $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {inst status} $kept {
+    $inst setPlacementStatus $status
+  }
+}
+
 # legal places: fill out, every start cell locked, the new cells placed
 # from their first places
 remove_fillers
@@ -526,6 +583,39 @@ foreach cell $added {
   $cell setPlacementStatus PLACED
 }
 detailed_placement
+
+# The staging flops find free sites only up to 150 um around the step
+# registers, so their leaves are drawn again from the legal places: groups
+# in order of height, each leaf buffer at its group's mean and the root
+# buffer at the mean of the leaves, legalized once more with all else
+# locked.
+set ordered [lsort -command {apply {{a b} {
+  expr {[lindex [center $a] 1] - [lindex [center $b] 1]}
+}}} $staging]
+set leaf_buffers {}
+for {set leaf 0} {$leaf < $enable_leaves} {incr leaf} {
+  set buffer [must_inst clkbuf_1_${leaf}__f_u_cfg_regs.gclk_enable]
+  set net [[$buffer findITerm X] getNet]
+  set group [lrange $ordered [expr {$leaf * $enable_leaf_size}] [expr {($leaf + 1) * $enable_leaf_size - 1}]]
+  set sum_x 0
+  set sum_y 0
+  foreach cell $group {
+    [$cell findITerm CLK] disconnect
+    attach $cell CLK $net
+    lassign [center $cell] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $group]}]
+  set y [expr {$sum_y / [llength $group]}]
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+  lappend leaf_buffers $buffer
+}
+set x [mean [lmap buffer $leaf_buffers {lindex [center $buffer] 0}]]
+set y [mean [lmap buffer $leaf_buffers {lindex [center $buffer] 1}]]
+$root_buffer setLocation [expr {round($x) - [[$root_buffer getMaster] getWidth] / 2}] \
+  [expr {round($y) - [[$root_buffer getMaster] getHeight] / 2}]
+legalize [concat $leaf_buffers [list $root_buffer]]
 foreach inst [$block getInsts] {
   if {[dict exists $statuses [$inst getName]]} {
     $inst setPlacementStatus [dict get $statuses [$inst getName]]
@@ -550,6 +640,87 @@ foreach cell $added {
 puts $summary "new cells: [llength $added], start cells moved: $moved, largest move from the first place [format %.1f [um $displacement]] um"
 if {$moved} {
   error "$moved start cells moved"
+}
+
+# Clock latency of the new registers against the start registers of their
+# clock at the slow corner, on placement estimates, into the summary.
+# Returns the start registers' mean latency of each clock and the new
+# registers' latencies by name.
+proc report_new_latencies {} {
+  global added summary
+  set new_flops [lmap cell $added {expr {[[$cell getMaster] isSequential] ? [$cell getName] : [continue]}}]
+  set means {}
+  set found {}
+  dict for {clock items} [register_latencies slow] {
+    set old {}
+    set new {}
+    foreach item $items {
+      lassign $item pin latency
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[$inst getName] in $new_flops} {
+        lappend new [list [plain_name [$inst getName]] $latency]
+        dict set found [$inst getName] $latency
+      } else {
+        lappend old $latency
+      }
+    }
+    dict set means $clock [mean $old]
+    if {![llength $new]} {
+      continue
+    }
+    set values [lmap item $new {lindex $item 1}]
+    puts $summary [format "clock %s slow, placement estimates: start registers %.3f to %.3f ns (mean %.3f), new registers %.3f to %.3f ns" \
+      $clock [tcl::mathfunc::min {*}$old] [tcl::mathfunc::max {*}$old] [mean $old] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    foreach item [lsort -real -index 1 $new] {
+      puts $summary [format "  %s %.3f ns" {*}$item]
+    }
+  }
+  return [list $means $found]
+}
+
+# Timing on placement estimates at the slow corner with OCV and the clocks'
+# uncertainty: clocks propagated through the trees as built.
+set ::clock_tree_built 1
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layers $clock_wire_layers
+read_constraints $root/constraints/aoa_func.sdc
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+estimate_parasitics -placement
+
+# A leaf of the staging register whose flops come earlier than the mean of
+# the clk_cfg registers by more than half a delay step gets a chain of
+# clock delay cells in front of its buffer. Late leaves are left, and the
+# summary shows them.
+lassign [report_new_latencies] means latencies
+set target [dict get $means clk_cfg]
+set delays {}
+foreach buffer $leaf_buffers {
+  set sinks [lmap iterm [[[$buffer findITerm X] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}
+  }]
+  set leaf_mean [mean [lmap name $sinks {dict get $latencies $name}]]
+  set count [expr {int(round(($target - $leaf_mean) / $clock_delay_step))}]
+  puts $summary [format "leaf %s: mean %.3f ns against %.3f ns, %d delay cells" [$buffer getName] $leaf_mean $target [expr {max($count, 0)}]]
+  set input [[$buffer findITerm A] getNet]
+  for {set index 0} {$index < $count} {incr index} {
+    set delay [add_cell $clock_delay_cell [$buffer getName]_delay$index]
+    set net [add_net [$buffer getName]_delay${index}_net]
+    [$buffer findITerm A] disconnect
+    attach $delay A $input
+    attach $delay X $net
+    attach $buffer A $net
+    set input $net
+    lassign [center $buffer] x y
+    $delay setLocation [expr {$x - [[$delay getMaster] getWidth] / 2}] $y
+    $delay setPlacementStatus PLACED
+    lappend delays $delay
+  }
+}
+if {[llength $delays]} {
+  legalize $delays
+  estimate_parasitics -placement
+  report_new_latencies
 }
 
 # Scan: each new flop goes into the shortest chain of its clock, after the
@@ -631,6 +802,12 @@ foreach net [$block getNets] {
     }
   }
 }
+set channel [open $build/new_cells.txt w]
+puts $channel "# cells that the stave-enable ECO adds, before routing: instance, cell"
+foreach cell $added {
+  puts $channel "[$cell getName] [[$cell getMaster] getName]"
+}
+close $channel
 set channel [open $build/touched_nets.txt w]
 puts $channel [join [lsort $touched] \n]
 close $channel
@@ -645,11 +822,6 @@ write_verilog $build/place.v
 # Timing of the placed ECO at the slow corner with OCV and the clocks'
 # uncertainty, on wire estimates from placement: the accept register's
 # paths and every path through a new cell.
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layers $clock_wire_layers
-read_constraints $root/constraints/aoa_func.sdc
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
 estimate_parasitics -placement
 set timing [open $reports/place_timing.txt w]
 puts $timing "# placed timing of the stave-enable ECO, slow corner, 5% OCV, placement wire estimates"
@@ -666,7 +838,8 @@ report_checks -corner slow -path_delay max -from [get_cells u_scaler.out_accept_
 report_checks -corner slow -path_delay max -to [get_cells u_scaler.out_accept_reg] -group_path_count 3 -format full_clock_expanded -digits 3 >> $reports/place_timing.txt
 report_checks -corner slow -path_delay max -through $new_pins -group_path_count 10 -digits 3 >> $reports/place_timing.txt
 report_checks -corner fast -path_delay min -through $new_pins -group_path_count 10 -digits 3 >> $reports/place_timing.txt
-set worst_new [sta::worst_slack_cmd max]
+report_new_latencies
+set worst_new [sta::worst_slack -max]
 puts $summary "worst setup slack, whole block, slow corner with OCV, placement estimates: [format %.3f $worst_new] ns"
 close $summary
 puts [read [set channel [open $reports/place_summary.txt]]][close $channel]

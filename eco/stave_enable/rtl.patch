@@ -78,7 +78,7 @@ diff -ruN a/rtl/aoa_cfg_regs.sv b/rtl/aoa_cfg_regs.sv
  
    // access strobes
    logic access;
-@@ -168,6 +167,41 @@
+@@ -168,6 +167,42 @@
      assign staging_band[step*3 +: 3]      = value[2:0];
    end
  
@@ -86,7 +86,8 @@ diff -ruN a/rtl/aoa_cfg_regs.sv b/rtl/aoa_cfg_regs.sv
 +  // The register has no reset, like the steps, so that a clk_cfg reset can't
 +  // change it under a clk_dsp capture. It is loaded with every stave on in
 +  // the first cycle after the reset ends, when the commit request has been
-+  // low for the whole reset.
++  // low for the whole reset. A read held over the reset is served in that
++  // same cycle, so it reads the reload value.
 +  logic        enable_loaded;
 +  logic        enable_reload;
 +  logic        enable_write;
@@ -120,12 +121,12 @@ diff -ruN a/rtl/aoa_cfg_regs.sv b/rtl/aoa_cfg_regs.sv
    // read data
    logic [31:0] read_value;
  
-@@ -188,6 +222,9 @@
+@@ -188,6 +223,9 @@
          ADDR_FIT_STALLS: begin
            read_value = fit_stalls;
          end
 +        ADDR_STAVE_ENABLE: begin
-+          read_value[19:0] = stave_enable;
++          read_value[19:0] = stave_enable | {20{enable_reload}};
 +        end
          default: begin
            read_value = 32'd0;
