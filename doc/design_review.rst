@@ -210,8 +210,8 @@ Id        Failing case                                 Severity  Fix            
 E-1       Legalizing the new cells pushes start cells  high      New cells only in free sites, with every    The frozen check and the ``cells_moved``
           aside, or the cells that the patch leaves              start cell held in place while they are     goal (no cell moved) of the ECO's
           without loads (the fit loop's threshold                placed; cells left without loads are        sign-off run
-          select and compare) disappear unlisted, and            removed and listed in the ``[frozen]``
-          the frozen check fails on a moved or                   table with their reason
+          select and compare) disappear unlisted, and            removed and listed in the ECO's record
+          the frozen check fails on a moved or
           removed start cell
 E-2       The enable folded into the accept inside     high      The accept is computed in the scaler's      Placed timing report of the paths into
           the fit loop lengthens the step-0 preset               output stage from the step's threshold      and out of ``u_scaler.out_accept``;

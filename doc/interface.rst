@@ -150,8 +150,9 @@ STAVE_ENABLE belongs to the staging table. Its writes follow the rules of
 the STEP registers, and a COMMIT copies it into the active table together
 with the steps, so the enables never change within a range sample. Like the
 STEP registers it takes no reset, but it loads 0xFFFFF (every stave enabled)
-in the first ``clk_cfg`` cycle after a ``clk_cfg`` reset ends. A ``clk_dsp``
-reset does not touch it. After a ``clk_cfg`` reset, software must write
+in the first ``clk_cfg`` cycle after a ``clk_cfg`` reset ends, and a read
+served in that cycle already returns 0xFFFFF. A ``clk_dsp`` reset does not
+touch it. After a ``clk_cfg`` reset, software must write
 STAVE_ENABLE again before its next COMMIT, because the STEP registers keep
 their values through that reset and a COMMIT repeated without the write
 installs 0xFFFFF.
