@@ -1,5 +1,5 @@
 LEF := $(VIEWS_BUILD)/$(TOP).lef
-SIGNOFF_CONFIG := $(ROOT)/signoff/aoa.toml
+SIGNOFF_CONFIG ?= $(ROOT)/signoff/aoa.toml
 export SIGNOFF_CONFIG
 
 # abstract

@@ -80,13 +80,17 @@ foreach file [concat $cell_lef $macro_lefs] {
 }
 
 # write-data inputs that no register reads, from the sign-off allowances
+# (none in a configuration without an unread_input allowance)
 set in [open $::env(SIGNOFF_CONFIG)]
 set config [read $in]
 close $in
-if {![regexp {what = "unread_input"\nnames = \[([^\n]*)\]} $config -> names]} {
-  error "lef: no unread_input allowance in $::env(SIGNOFF_CONFIG)"
+set unread {}
+if {[string match *unread_input* $config]} {
+  if {![regexp {what = "unread_input"\nnames = \[([^\n]*)\]} $config -> names]} {
+    error "lef: the unread_input allowance in $::env(SIGNOFF_CONFIG) is not in the expected form"
+  }
+  set unread [lmap {match name} [regexp -all -inline {"([^"]+)"} $names] {set name}]
 }
-set unread [lmap {match name} [regexp -all -inline {"([^"]+)"} $names] {set name}]
 
 # figures of each signal port from the cells on its net
 # A port takes the gate areas of every input on its net and the diffusion

@@ -31,7 +31,7 @@ define eco_run
 	exit $$status
 endef
 
-.PHONY: eco-src eco-synth eco eco-views eco-handoff eco-bench eco-mutants eco-released-bench eco-start FORCE
+.PHONY: eco-src eco-model eco-synth eco eco-accept-report eco-views eco-handoff eco-bench eco-mutants eco-released-bench eco-start FORCE
 
 # patched copy of the sources
 eco-src: $(ECO_SRC)/design.json
@@ -45,6 +45,10 @@ $(ECO_SRC)/design.json: $(ECO_BUILD)/src.hash
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
 	$(PYTHON) $(ECO_DIR)/design_copy.py $(ECO_SRC) design.json
+
+# the patched model's self-checks
+eco-model: eco-src
+	cd $(ECO_SRC) && $(PYTHON) model/check_word_map.py && $(PYTHON) -m pytest -q -p no:cacheprovider model
 
 # synthesis of the patched RTL, with the flow's own script; equivalence
 # compares the ECO's layout with it
@@ -98,11 +102,11 @@ eco: eco-synth $(ECO_FLOW)/final.gds $(ECO_FLOW)/reports/eco.png
 ECO_VIEWS := $(ECO_BUILD)/views
 eco-views:
 	$(MAKE) -C views all kit-timing scan-settle ocv-probe THREADS=$(THREADS) FLOW_BUILD=$(ECO_FLOW) \
-	  VIEWS_BUILD=$(CURDIR)/$(ECO_VIEWS)
+	  VIEWS_BUILD=$(CURDIR)/$(ECO_VIEWS) SIGNOFF_CONFIG=$(CURDIR)/$(ECO_CONFIG)
 
 eco-handoff:
 	$(MAKE) -C views handoff THREADS=$(THREADS) RUN=$(RUN) OTHER=$(OTHER) FLOW_BUILD=$(ECO_FLOW) \
-	  VIEWS_BUILD=$(CURDIR)/$(ECO_VIEWS) HANDOFF_DIR=$(CURDIR)/handoff_stave_enable
+	  VIEWS_BUILD=$(CURDIR)/$(ECO_VIEWS) HANDOFF_DIR=$(CURDIR)/handoff_stave_enable SIGNOFF_CONFIG=$(CURDIR)/$(ECO_CONFIG)
 
 # sign-off's function checks on the patched copy, and the released bench on
 # the patched RTL
@@ -120,3 +124,17 @@ eco-released-bench: eco-src
 # picture with the new cells marked
 $(ECO_FLOW)/reports/eco.png: $(ECO_FLOW)/final.gds $(ECO_DIR)/image.tcl $(ECO_DIR)/image.py
 	$(call eco_run,image,tclsh $(ECO_DIR)/image.tcl)
+
+# the new registers' worst paths as sign-off times them, and the fit loop
+ECO_SIGNOFF ?= build/signoff/aoa_stave_enable
+eco-accept-report:
+	mkdir -p build/checks/stave_enable
+	for corner in slow fast; do \
+	  spef=$$([ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C); \
+	  FLOW_DIR=$(CURDIR)/flow ROOT=$(CURDIR) CORNER=$$corner LAYOUT_ODB=$(ECO_FLOW)/final.odb \
+	    SPEF=$(ECO_SIGNOFF)/parasitics/$$spef.spef REPORT=build/checks/stave_enable/accept_$$corner.txt \
+	    openroad -exit -no_init -threads $(THREADS) $(ECO_DIR)/accept_report.tcl \
+	    > build/checks/stave_enable/accept_$$corner.log 2>&1 || exit 1; \
+	done
+	$(MAKE) fit-loop-report LOOP_ODB=$(ECO_FLOW)/final.odb LOOP_SPEF=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  LOOP_REPORT=build/checks/stave_enable/fit_loop.txt

@@ -55,15 +55,17 @@ for instance in top.each_inst():
         top.shapes(clock_layer if clock else cell_layer).insert(box)
 # New cells get a ring of 12 um, since a cell is below a pixel at this scale.
 with open(os.environ["NEW_CELLS"]) as listing:
-    new_cells = {line.split()[0] for line in listing if line.strip() and not line.startswith("#")}
+    new_cells = {line.split()[0].replace("\\", "") for line in listing if line.strip() and not line.startswith("#")}
 new_layer = layout.layer(pya.LayerInfo(1007, 0))
 ring = int(12.0 / layout.dbu)
 marked = 0
 for instance in top.each_inst():
-    if str(instance.property(1)) in new_cells:
-        center = instance.bbox().center()
-        outer = pya.Box(center.x - ring, center.y - ring, center.x + ring, center.y + ring)
-        top.shapes(new_layer).insert(pya.Region(outer) - pya.Region(outer.enlarged(-ring // 3, -ring // 3)))
+    if str(instance.property(1)).replace("\\", "") in new_cells:
+        center = sizes[instance.cell.name].transformed(instance.trans).center()
+        width = ring // 3
+        for left, bottom, right, upper in ((-ring, -ring, ring, -ring + width), (-ring, ring - width, ring, ring),
+                                           (-ring, -ring, -ring + width, ring), (ring - width, -ring, ring, ring)):
+            top.shapes(new_layer).insert(pya.Box(center.x + left, center.y + bottom, center.x + right, center.y + upper))
         marked += 1
 if marked != len(new_cells):
     raise SystemExit(f"image: {marked} of {len(new_cells)} new cells found in the DEF")
