@@ -105,6 +105,7 @@ proc port_signal {port} {
     attach $buffer X $output
     return $output
   }
+  set found $net
   while {[llength $loads] == 1} {
     set cell [[lindex $loads 0] getInst]
     if {![regexp {^sg13g2_(buf|dlygate)} [[$cell getMaster] getName]]} {
@@ -112,13 +113,73 @@ proc port_signal {port} {
     }
     set net [[$cell findITerm X] getNet]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[load_count $net] < $::max_fanout} {
+      set found $net
+    }
   }
-  return $net
+  return $found
+}
+
+# Sign-off allows a fanout of 8, antenna diodes included. A signal that the
+# new logic reads is taken from a net of its buffer tree that has room.
+set max_fanout 8
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc tap {net {need 1}} {
+  set start [$net getName]
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    if {[load_count $net] + $need <= $::max_fanout} {
+      return $net
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend queue [[$inst findITerm [expr {[$iterm isInputSignal] ? "X" : "A"}]] getNet]
+    }
+  }
+  error "no net of the buffer tree of $start has room for $need more loads"
+}
+
+# New registers without reset share new tie cells, eight to a cell.
+set tie_count 0
+proc tie_net {} {
+  global tie_high tie_count tie_current
+  if {$tie_count % $::max_fanout == 0} {
+    lassign $tie_high master pin
+    set cell [add_cell $master stave_enable_tiehi[expr {$tie_count / $::max_fanout}]]
+    set tie_current [add_net stave_enable_tiehi[expr {$tie_count / $::max_fanout}]_net]
+    attach $cell $pin $tie_current
+  }
+  incr tie_count
+  return $tie_current
 }
 
 # new registers
 # Names follow synthesis of the patched RTL, so that the comparison with it
-# pairs them. Registers without reset take the tie net of their neighbours.
+# pairs them.
 set flop $scan_flop_master
 proc add_flop {name reset_net} {
   global flop
@@ -127,7 +188,7 @@ proc add_flop {name reset_net} {
   return $cell
 }
 
-set accept_reg [add_flop u_scaler.out_accept_reg [pin_net u_scaler.out_weight\[0\]_reg RESET_B]]
+set accept_reg [add_flop u_scaler.out_accept_reg [tie_net]]
 set accept [add_net u_scaler.out_accept]
 set accept_n [add_net u_scaler.out_accept_n]
 attach $accept_reg Q $accept
@@ -135,23 +196,21 @@ attach $accept_reg Q_N $accept_n
 
 set copy_enable {}
 for {set copy 0} {$copy < 2} {incr copy} {
-  set tie [pin_net u_band_table.g_copy\[$copy\].threshold\[0\]_reg RESET_B]
   for {set bit 0} {$bit < 20} {incr bit} {
-    set cell [add_flop u_band_table.g_copy\[$copy\].enable\[$bit\]_reg $tie]
+    set cell [add_flop u_band_table.g_copy\[$copy\].enable\[$bit\]_reg [tie_net]]
     set net [add_net table_enable\[[expr {$copy * 20 + $bit}]\]]
     attach $cell Q $net
     lappend copy_enable $cell
   }
 }
 
-set cfg_tie [pin_net u_cfg_regs.g_step\[0\].value\[0\]_reg RESET_B]
-set cfg_reset [pin_net u_cfg_regs.commit_req_reg RESET_B]
+set cfg_reset [tap [pin_net u_cfg_regs.commit_req_reg RESET_B]]
 set loaded_reg [add_flop u_cfg_regs.enable_loaded_reg $cfg_reset]
-attach $loaded_reg D $cfg_tie
+attach $loaded_reg D [tie_net]
 attach $loaded_reg Q [add_net u_cfg_regs.enable_loaded]
 set staging {}
 for {set bit 0} {$bit < 20} {incr bit} {
-  set cell [add_flop u_cfg_regs.stave_enable\[$bit\]_reg $cfg_tie]
+  set cell [add_flop u_cfg_regs.stave_enable\[$bit\]_reg [tie_net]]
   attach $cell Q [add_net staging_enable\[$bit\]]
   lappend staging $cell
   attach [lindex $copy_enable $bit] D [[$cell findITerm Q] getNet]
@@ -166,7 +225,7 @@ for {set bit 0} {$bit < 20} {incr bit} {
 set step_clock [[[pin_net u_cfg_regs.g_step\[0\].u_cg_step.u_cell CLK] getFirstOutput] getInst]
 set gate [add_cell sg13g2_slgcp_1 u_cfg_regs.u_cg_enable.u_cell]
 attach $gate CLK [[$step_clock findITerm A] getNet]
-attach $gate SCE [pin_net u_cfg_regs.g_step\[0\].u_cg_step.u_cell SCE]
+attach $gate SCE [tap [pin_net u_cfg_regs.g_step\[0\].u_cg_step.u_cell SCE]]
 attach $gate GATE [add_net u_cfg_regs.enable_gate]
 attach $gate GCLK [add_net u_cfg_regs.gclk_enable]
 
@@ -259,11 +318,16 @@ set channel [open $build/logic.v]
 set text [read $channel]
 close $channel
 set logic_cells 0
+set readers {}
 foreach {- master name body} [regexp -all -inline {(sg13g2_\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
   set cell [add_cell $master stave_enable_logic[string trim $name _]]
   incr logic_cells
   foreach {- pin signal} [regexp -all -inline {\.(\w+)\(\s*\\?([^\s()]+)\s*\)} $body] {
     if {[dict exists $ports $signal]} {
+      if {[[$cell findITerm $pin] isInputSignal]} {
+        dict lappend readers $signal [list $cell $pin]
+        continue
+      }
       set net [dict get $ports $signal]
     } elseif {[regexp {^_\d+_$} $signal]} {
       set net [$block findNet [db_name stave_enable_logic[string trim $signal _]_net]]
@@ -277,6 +341,56 @@ foreach {- master name body} [regexp -all -inline {(sg13g2_\w+)\s+(\S+)\s*\(([^;
   }
 }
 puts $summary "added logic: $logic_cells cells"
+
+# The logic's inputs join their nets where those have room, else behind a
+# buffer of their own on a net that has room for it.
+set fanout_buffers 0
+dict for {signal pins} $readers {
+  set net [dict get $ports $signal]
+  if {[catch {tap $net [llength $pins]} found]} {
+    set net [tap $net]
+  } else {
+    set net $found
+  }
+  if {[load_count $net] + [llength $pins] > $max_fanout} {
+    set buffer [add_cell sg13g2_buf_2 stave_enable_fanout$fanout_buffers]
+    attach $buffer A $net
+    set net [add_net stave_enable_fanout${fanout_buffers}_net]
+    attach $buffer X $net
+    incr fanout_buffers
+  }
+  foreach item $pins {
+    attach {*}$item $net
+  }
+}
+
+# Nets that the new cells drive keep to the fanout limit: the loads above
+# it move to a buffer on the net, in the order of their names.
+foreach cell $added {
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [load_count $net] <= $max_fanout} {
+      continue
+    }
+    set loads [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
+    set excess [expr {[llength $loads] - $max_fanout + 1}]
+    if {$excess > $max_fanout} {
+      error "[$net getName] has [llength $loads] loads, more than one buffer takes"
+    }
+    set buffer [add_cell sg13g2_buf_2 stave_enable_fanout$fanout_buffers]
+    set output [add_net stave_enable_fanout${fanout_buffers}_net]
+    incr fanout_buffers
+    foreach other [lrange [lsort -command {apply {{a b} {
+        expr {[string compare [[$a getInst] getName] [[$b getInst] getName]]}
+      }}} $loads] end-[expr {$excess - 1}] end] {
+      $other disconnect
+      $other connect $output
+    }
+    attach $buffer A $net
+    attach $buffer X $output
+  }
+}
+puts $summary "fanout buffers: $fanout_buffers"
 
 # cells of the old compare that nothing reads any more, and then any cell
 # that those leave without loads; antenna diodes on a net that goes go too
@@ -526,7 +640,7 @@ for {set leaf 0} {$leaf < $enable_leaves} {incr leaf} {
   place_among $buffer $group
 }
 
-# scan enable of the nearest scan flop of the start design
+# scan enable of the nearest scan flop of the start design whose net has room
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $flop && [dict exists $start [$inst getName]]} {
@@ -541,6 +655,9 @@ foreach cell $added {
   set here [dict get $position [$cell getName]]
   set best ""
   foreach item $scan_flops {
+    if {[load_count [lindex $item 2]] >= $max_fanout} {
+      continue
+    }
     set gap [distance [lindex $item 1] $here]
     if {$best eq "" || $gap < $best_gap} {
       set best [lindex $item 2]
@@ -723,9 +840,10 @@ if {[llength $delays]} {
   report_new_latencies
 }
 
-# Scan: each new flop goes into the shortest chain of its clock, after the
-# chain's flop nearest to it, so the chains of a clock stay within one flop
-# of each other in length.
+# Scan: each new flop goes into a chain of its clock no more than one flop
+# longer than the shortest, after a flop on its own clock leaf where one is,
+# else after the nearest. A predecessor on another branch of the tree left
+# 0.027 ns of hold on the scan input at the fast corner (run e01-e).
 set chains {}
 set chain_clock {}
 set channel [open $::env(START_FLOW)/scan_chains.tsv]
@@ -748,23 +866,32 @@ proc stitch {cell clock} {
       set length [llength $members]
     }
   }
-  set members [dict get $chains $shortest]
+  set leaf [[$cell findITerm CLK] getNet]
   set here [center $cell]
-  set best -1
-  for {set index 0} {$index < [llength $members] - 1} {incr index} {
-    set gap [distance [center [must_inst [lindex $members $index]]] $here]
-    if {$best < 0 || $gap < $best_gap} {
-      set best $index
-      set best_gap $gap
+  set best ""
+  dict for {chain members} $chains {
+    if {[dict get $chain_clock $chain] ne $clock || [llength $members] > $length + 1} {
+      continue
+    }
+    for {set index 0} {$index < [llength $members] - 1} {incr index} {
+      set inst [must_inst [lindex $members $index]]
+      set rank [list [expr {[[$inst findITerm CLK] getNet] ne $leaf}] [distance [center $inst] $here]]
+      if {$best eq "" || [lindex $rank 0] < [lindex $best_rank 0] ||
+          ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] < [lindex $best_rank 1])} {
+        set best [list $chain $index]
+        set best_rank $rank
+      }
     }
   }
-  set next [[must_inst [lindex $members [expr {$best + 1}]]] findITerm SCD]
+  lassign $best chain index
+  set members [dict get $chains $chain]
+  set next [[must_inst [lindex $members [expr {$index + 1}]]] findITerm SCD]
   set net [$next getNet]
   $next disconnect
   $next connect [[$cell findITerm Q] getNet]
   attach $cell SCD $net
-  dict set chains $shortest [linsert $members [expr {$best + 1}] [plain_name [$cell getName]]]
-  puts $summary "[plain_name [$cell getName]]: chain $shortest after [lindex $members $best]"
+  dict set chains $chain [linsert $members [expr {$index + 1}] [plain_name [$cell getName]]]
+  puts $summary "[plain_name [$cell getName]]: chain $chain after [lindex $members $index][expr {[lindex $best_rank 0] ? "" : ", same clock leaf"}]"
 }
 
 foreach cell $added {
@@ -839,6 +966,18 @@ report_checks -corner slow -path_delay max -to [get_cells u_scaler.out_accept_re
 report_checks -corner slow -path_delay max -through $new_pins -group_path_count 10 -digits 3 >> $reports/place_timing.txt
 report_checks -corner fast -path_delay min -through $new_pins -group_path_count 10 -digits 3 >> $reports/place_timing.txt
 report_new_latencies
+# Tie nets aside, as at sign-off: three of release 1.2 drive 9 to 12 pins.
+set over {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[$net getSigType] ni {POWER GROUND} && [load_count $net] > $max_fanout} {
+    lappend over "[plain_name [$net getName]] [load_count $net]"
+  }
+}
+puts $summary "nets over the fanout limit of $max_fanout: [llength $over] [join $over {, }]"
 set worst_new [sta::worst_slack -max]
 puts $summary "worst setup slack, whole block, slow corner with OCV, placement estimates: [format %.3f $worst_new] ns"
 close $summary
