@@ -214,7 +214,12 @@ command, which CI runs, is
 
 It runs the model's self-checks, the loop proof, `signoff` on the function
 checks with mutants, the flow through placement, `signoff run --early` on the
-placed database and the floorplan check. `make signoff` builds everything
+placed database and the floorplan check, and for the stave-enable ECO the
+patched model's self-checks, `signoff` on the ECO configuration's lock,
+design, bench, coverage and mutants on the patched copy, and the released
+bench on the patched RTL. CI can't build the ECO's start database (release
+1.2's final layout takes about 90 minutes), so the ECO's own flow runs only
+in `make signoff`. `make signoff` builds everything
 from a clean checkout to GDS (synthesis, floorplan, power grid, placement,
 scan stitching, clock trees, routing, the ECO stage, GDS), runs the whole
 sign-off and then the project's own checks on the final layout: scan shift
@@ -231,6 +236,22 @@ power of the final layout by kind of cell, unit, clock gate and tree level. `mak
 deliberate fault. Other targets: `make model`, `make cases` (regenerates
 `tests/cases/` from the model), `make formal`, `make bench`, `make place`,
 `make early`, `make check-floorplan`, `make gds`, `make checks`.
+
+The stave-enable ECO (release 1.3) keeps release 1.2's RTL and scripts as
+they are: its RTL and test changes are patches in `eco/stave_enable/`, which
+`make eco-src` applies to a copy in `build/eco/stave_enable/src`. `make eco`
+runs the ECO on a built release 1.2 (`build/flow`): synthesis of the patched
+RTL (the reference of the equivalence check), the added logic mapped to kit
+cells (`logic.v`, `logic.tcl`), the old accept net found in release 1.2's
+netlist (`find_accept.py`), the change wired in and placed in free sites
+with every start cell locked (`place.tcl`), incremental routing and the
+final database (`route.tcl`), the GDS and a picture with the new cells
+marked. `make eco-views` builds its hand-off views into
+`build/eco/stave_enable/views`, `make eco-handoff RUN=NAME` copies the
+committed set into `handoff_stave_enable/`, and `make eco-accept-report`
+times the new registers and the fit loop as sign-off does. `make signoff`
+runs all of this after release 1.2's sign-off and signs the ECO off with
+`signoff/aoa_stave_enable.toml`.
 
 Tools that the project needs: the `signoff` command (the project's sign-off:
 only SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, OpenSTA,
