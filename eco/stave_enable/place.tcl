@@ -105,7 +105,6 @@ proc port_signal {port} {
     attach $buffer X $output
     return $output
   }
-  set found $net
   while {[llength $loads] == 1} {
     set cell [[lindex $loads 0] getInst]
     if {![regexp {^sg13g2_(buf|dlygate)} [[$cell getMaster] getName]]} {
@@ -113,11 +112,8 @@ proc port_signal {port} {
     }
     set net [[$cell findITerm X] getNet]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[load_count $net] < $::max_fanout} {
-      set found $net
-    }
   }
-  return $found
+  return $net
 }
 
 # Sign-off allows a fanout of 8, antenna diodes included. A signal that the
@@ -342,17 +338,19 @@ foreach {- master name body} [regexp -all -inline {(sg13g2_\w+)\s+(\S+)\s*\(([^;
 }
 puts $summary "added logic: $logic_cells cells"
 
-# The logic's inputs join their nets where those have room, else behind a
-# buffer of their own on a net that has room for it.
+# The logic's inputs join a net of their buffer tree that has room, else a
+# buffer of their own on a net that has room for it. Sign-off wants a buffer
+# between a port and logic, so a port's own net always takes a buffer (run
+# e01-f joined six ports' nets, whose buffered nets were full).
 set fanout_buffers 0
 dict for {signal pins} $readers {
   set net [dict get $ports $signal]
-  if {[catch {tap $net [llength $pins]} found]} {
-    set net [tap $net]
-  } else {
+  if {![catch {tap $net [llength $pins]} found] && ![llength [$found getBTerms]]} {
     set net $found
+  } else {
+    set net [tap $net]
   }
-  if {[load_count $net] + [llength $pins] > $max_fanout} {
+  if {[load_count $net] + [llength $pins] > $max_fanout || [llength [$net getBTerms]]} {
     set buffer [add_cell sg13g2_buf_2 stave_enable_fanout$fanout_buffers]
     attach $buffer A $net
     set net [add_net stave_enable_fanout${fanout_buffers}_net]
