@@ -354,7 +354,7 @@ means the following:
   figures at the end of this document are release 1.2's.
 
 The antenna figures of the nine pins are those of the ECO's LEF
-(``handoff_stave_enable/aoa_top.lef``, run e01-f). Each pin drives the
+(``handoff_stave_enable/aoa_top.lef``, run e01-g). Each pin drives the
 input of one ``sg13g2_buf_2`` of its own, and the router joined an antenna
 diode to two of them:
 
@@ -362,13 +362,13 @@ diode to two of them:
 Pin                 ANTENNAGATEAREA (um2)       ANTENNADIFFAREA (um2)
 ==================  ==========================  ==========================
 ``cfg_wdata[3]``    0.2132 (Metal2)             none
-``cfg_wdata[4]``    0.2132 (Metal4)             2.0154 (Metal4)
+``cfg_wdata[4]``    0.2132 (Metal4)             none
 ``cfg_wdata[5]``    0.2132 (Metal2)             none
 ``cfg_wdata[6]``    0.2132 (Metal4)             none
 ``cfg_wdata[7]``    0.2132 (Metal2)             none
 ``cfg_wdata[12]``   0.2132 (Metal4)             2.0154 (Metal4)
 ``cfg_wdata[13]``   0.2132 (Metal2)             none
-``cfg_wdata[14]``   0.2132 (Metal4)             none
+``cfg_wdata[14]``   0.2132 (Metal4)             2.0154 (Metal4)
 ``cfg_wdata[15]``   0.2132 (Metal2)             none
 ==================  ==========================  ==========================
 

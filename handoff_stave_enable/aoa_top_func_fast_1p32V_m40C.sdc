@@ -1,6 +1,6 @@
 # aoa_top, func mode at fast_1p32V_m40C, written by views/sdc.tcl from constraints/aoa_func.sdc with every figure resolved
-# Port delays on clk_cfg include the clock arrival at register pin u_cfg_regs.g_step[7].value[22]_reg/CLK of 0.421143 ns late (-max) and 0.381034 ns early (-min).
-# Port delays on clk_dsp include the clock arrival at register pin u_cross_lane.iq[18]_reg/CLK of 1.361412 ns late (-max) and 1.231754 ns early (-min).
+# Port delays on clk_cfg include the clock arrival at register pin u_cfg_regs.g_step[5].value[12]_reg/CLK of 0.418535 ns late (-max) and 0.378675 ns early (-min).
+# Port delays on clk_dsp include the clock arrival at register pin u_cross_lane.u_cordic.tag[95]_reg/CLK of 1.361244 ns late (-max) and 1.231602 ns early (-min).
 
 # clocks
 create_clock -name clk_dsp -period 7.27 [get_ports clk_dsp]
@@ -27,42 +27,42 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 # stave link
-set_input_delay -clock clk_dsp -max 4.261412 [get_ports {stave_valid stave_index[*] stave_i[*] stave_q[*]}]
-set_input_delay -clock clk_dsp -min 1.231754 [get_ports {stave_valid stave_index[*] stave_i[*] stave_q[*]}]
-set_output_delay -clock clk_dsp -max 1.538588 [get_ports stave_ready]
-set_output_delay -clock clk_dsp -min -1.231754 [get_ports stave_ready]
+set_input_delay -clock clk_dsp -max 4.261244 [get_ports {stave_valid stave_index[*] stave_i[*] stave_q[*]}]
+set_input_delay -clock clk_dsp -min 1.231602 [get_ports {stave_valid stave_index[*] stave_i[*] stave_q[*]}]
+set_output_delay -clock clk_dsp -max 1.538756 [get_ports stave_ready]
+set_output_delay -clock clk_dsp -min -1.231602 [get_ports stave_ready]
 
 # imaging bus
-set_input_delay -clock clk_dsp -max 4.961412 [get_ports {bus_in_valid bus_in_data[*]}]
-set_input_delay -clock clk_dsp -min 1.231754 [get_ports {bus_in_valid bus_in_data[*]}]
-set_output_delay -clock clk_dsp -max 2.238588 [get_ports {bus_out_valid bus_out_data[*]}]
-set_output_delay -clock clk_dsp -min -1.231754 [get_ports {bus_out_valid bus_out_data[*]}]
+set_input_delay -clock clk_dsp -max 4.961244 [get_ports {bus_in_valid bus_in_data[*]}]
+set_input_delay -clock clk_dsp -min 1.231602 [get_ports {bus_in_valid bus_in_data[*]}]
+set_output_delay -clock clk_dsp -max 2.238756 [get_ports {bus_out_valid bus_out_data[*]}]
+set_output_delay -clock clk_dsp -min -1.231602 [get_ports {bus_out_valid bus_out_data[*]}]
 
 # angle port
-set_input_delay -clock clk_dsp -max 4.661412 [get_ports angle_ready]
-set_input_delay -clock clk_dsp -min 1.231754 [get_ports angle_ready]
-set_output_delay -clock clk_dsp -max 1.938588 [get_ports {angle_valid angle_sin[*] angle_weight[*] angle_residual[*] angle_baseline[*] angle_last}]
-set_output_delay -clock clk_dsp -min -1.231754 [get_ports {angle_valid angle_sin[*] angle_weight[*] angle_residual[*] angle_baseline[*] angle_last}]
+set_input_delay -clock clk_dsp -max 4.661244 [get_ports angle_ready]
+set_input_delay -clock clk_dsp -min 1.231602 [get_ports angle_ready]
+set_output_delay -clock clk_dsp -max 1.938756 [get_ports {angle_valid angle_sin[*] angle_weight[*] angle_residual[*] angle_baseline[*] angle_last}]
+set_output_delay -clock clk_dsp -min -1.231602 [get_ports {angle_valid angle_sin[*] angle_weight[*] angle_residual[*] angle_baseline[*] angle_last}]
 
 # register port
-set_input_delay -clock clk_cfg -max 11.421143 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_input_delay -clock clk_cfg -min 0.381034 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_output_delay -clock clk_cfg -max 10.578857 [get_ports {cfg_ack cfg_rdata[*]}]
-set_output_delay -clock clk_cfg -min -0.381034 [get_ports {cfg_ack cfg_rdata[*]}]
+set_input_delay -clock clk_cfg -max 11.418535 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_input_delay -clock clk_cfg -min 0.378675 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_output_delay -clock clk_cfg -max 10.581465 [get_ports {cfg_ack cfg_rdata[*]}]
+set_output_delay -clock clk_cfg -min -0.378675 [get_ports {cfg_ack cfg_rdata[*]}]
 
 # test ports, 40% of the period of the chain's clock
-set_input_delay -clock clk_dsp -max 4.269412 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk_dsp -min 1.231754 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk_dsp -max 1.546588 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk_dsp -min -1.231754 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk_cfg -max 8.421143 [get_ports {scan_in[7]}]
-set_input_delay -clock clk_cfg -min 0.381034 [get_ports {scan_in[7]}]
-set_output_delay -clock clk_cfg -max 7.578857 [get_ports {scan_out[7]}]
-set_output_delay -clock clk_cfg -min -0.381034 [get_ports {scan_out[7]}]
-set_input_delay -clock clk_dsp -max 4.269412 [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_dsp -min 1.231754 [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_cfg -max 8.421143 -add_delay [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_cfg -min 0.381034 -add_delay [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_dsp -max 4.269244 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk_dsp -min 1.231602 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk_dsp -max 1.546756 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk_dsp -min -1.231602 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock clk_cfg -max 8.418535 [get_ports {scan_in[7]}]
+set_input_delay -clock clk_cfg -min 0.378675 [get_ports {scan_in[7]}]
+set_output_delay -clock clk_cfg -max 7.581465 [get_ports {scan_out[7]}]
+set_output_delay -clock clk_cfg -min -0.378675 [get_ports {scan_out[7]}]
+set_input_delay -clock clk_dsp -max 4.269244 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_dsp -min 1.231602 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_cfg -max 8.418535 -add_delay [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_cfg -min 0.378675 -add_delay [get_ports {scan_en test_mode}]
 
 # resets
 # Both resets are asserted asynchronously and released through a synchronizer,

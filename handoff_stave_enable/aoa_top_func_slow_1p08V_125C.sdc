@@ -1,6 +1,6 @@
 # aoa_top, func mode at slow_1p08V_125C, written by views/sdc.tcl from constraints/aoa_func.sdc with every figure resolved
-# Port delays on clk_cfg include the clock arrival at register pin u_cfg_regs.g_step[5].value[8]_reg/CLK of 1.057335 ns late (-max) and 0.956636 ns early (-min).
-# Port delays on clk_dsp include the clock arrival at register pin u_filter_bank.u_dft.band_sum[3][10]_reg/CLK of 3.463497 ns late (-max) and 3.133640 ns early (-min).
+# Port delays on clk_cfg include the clock arrival at register pin u_cfg_regs.g_step[3].value[8]_reg/CLK of 1.049838 ns late (-max) and 0.949854 ns early (-min).
+# Port delays on clk_dsp include the clock arrival at register pin u_scaler.out_low[0]_reg/CLK of 3.462991 ns late (-max) and 3.133183 ns early (-min).
 
 # clocks
 create_clock -name clk_dsp -period 7.27 [get_ports clk_dsp]
@@ -27,42 +27,42 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 # stave link
-set_input_delay -clock clk_dsp -max 6.363497 [get_ports {stave_valid stave_index[*] stave_i[*] stave_q[*]}]
-set_input_delay -clock clk_dsp -min 3.133640 [get_ports {stave_valid stave_index[*] stave_i[*] stave_q[*]}]
-set_output_delay -clock clk_dsp -max -0.563497 [get_ports stave_ready]
-set_output_delay -clock clk_dsp -min -3.133640 [get_ports stave_ready]
+set_input_delay -clock clk_dsp -max 6.362991 [get_ports {stave_valid stave_index[*] stave_i[*] stave_q[*]}]
+set_input_delay -clock clk_dsp -min 3.133183 [get_ports {stave_valid stave_index[*] stave_i[*] stave_q[*]}]
+set_output_delay -clock clk_dsp -max -0.562991 [get_ports stave_ready]
+set_output_delay -clock clk_dsp -min -3.133183 [get_ports stave_ready]
 
 # imaging bus
-set_input_delay -clock clk_dsp -max 7.063497 [get_ports {bus_in_valid bus_in_data[*]}]
-set_input_delay -clock clk_dsp -min 3.133640 [get_ports {bus_in_valid bus_in_data[*]}]
-set_output_delay -clock clk_dsp -max 0.136503 [get_ports {bus_out_valid bus_out_data[*]}]
-set_output_delay -clock clk_dsp -min -3.133640 [get_ports {bus_out_valid bus_out_data[*]}]
+set_input_delay -clock clk_dsp -max 7.062991 [get_ports {bus_in_valid bus_in_data[*]}]
+set_input_delay -clock clk_dsp -min 3.133183 [get_ports {bus_in_valid bus_in_data[*]}]
+set_output_delay -clock clk_dsp -max 0.137009 [get_ports {bus_out_valid bus_out_data[*]}]
+set_output_delay -clock clk_dsp -min -3.133183 [get_ports {bus_out_valid bus_out_data[*]}]
 
 # angle port
-set_input_delay -clock clk_dsp -max 6.763497 [get_ports angle_ready]
-set_input_delay -clock clk_dsp -min 3.133640 [get_ports angle_ready]
-set_output_delay -clock clk_dsp -max -0.163497 [get_ports {angle_valid angle_sin[*] angle_weight[*] angle_residual[*] angle_baseline[*] angle_last}]
-set_output_delay -clock clk_dsp -min -3.133640 [get_ports {angle_valid angle_sin[*] angle_weight[*] angle_residual[*] angle_baseline[*] angle_last}]
+set_input_delay -clock clk_dsp -max 6.762991 [get_ports angle_ready]
+set_input_delay -clock clk_dsp -min 3.133183 [get_ports angle_ready]
+set_output_delay -clock clk_dsp -max -0.162991 [get_ports {angle_valid angle_sin[*] angle_weight[*] angle_residual[*] angle_baseline[*] angle_last}]
+set_output_delay -clock clk_dsp -min -3.133183 [get_ports {angle_valid angle_sin[*] angle_weight[*] angle_residual[*] angle_baseline[*] angle_last}]
 
 # register port
-set_input_delay -clock clk_cfg -max 12.057335 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_input_delay -clock clk_cfg -min 0.956636 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_output_delay -clock clk_cfg -max 9.942665 [get_ports {cfg_ack cfg_rdata[*]}]
-set_output_delay -clock clk_cfg -min -0.956636 [get_ports {cfg_ack cfg_rdata[*]}]
+set_input_delay -clock clk_cfg -max 12.049838 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_input_delay -clock clk_cfg -min 0.949854 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_output_delay -clock clk_cfg -max 9.950162 [get_ports {cfg_ack cfg_rdata[*]}]
+set_output_delay -clock clk_cfg -min -0.949854 [get_ports {cfg_ack cfg_rdata[*]}]
 
 # test ports, 40% of the period of the chain's clock
-set_input_delay -clock clk_dsp -max 6.371497 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk_dsp -min 3.133640 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk_dsp -max -0.555497 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk_dsp -min -3.133640 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk_cfg -max 9.057335 [get_ports {scan_in[7]}]
-set_input_delay -clock clk_cfg -min 0.956636 [get_ports {scan_in[7]}]
-set_output_delay -clock clk_cfg -max 6.942665 [get_ports {scan_out[7]}]
-set_output_delay -clock clk_cfg -min -0.956636 [get_ports {scan_out[7]}]
-set_input_delay -clock clk_dsp -max 6.371497 [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_dsp -min 3.133640 [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_cfg -max 9.057335 -add_delay [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_cfg -min 0.956636 -add_delay [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_dsp -max 6.370991 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk_dsp -min 3.133183 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk_dsp -max -0.554991 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk_dsp -min -3.133183 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock clk_cfg -max 9.049838 [get_ports {scan_in[7]}]
+set_input_delay -clock clk_cfg -min 0.949854 [get_ports {scan_in[7]}]
+set_output_delay -clock clk_cfg -max 6.950162 [get_ports {scan_out[7]}]
+set_output_delay -clock clk_cfg -min -0.949854 [get_ports {scan_out[7]}]
+set_input_delay -clock clk_dsp -max 6.370991 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_dsp -min 3.133183 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_cfg -max 9.049838 -add_delay [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_cfg -min 0.949854 -add_delay [get_ports {scan_en test_mode}]
 
 # resets
 # Both resets are asserted asynchronously and released through a synchronizer,

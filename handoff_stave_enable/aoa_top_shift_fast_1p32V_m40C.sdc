@@ -1,6 +1,6 @@
 # aoa_top, shift mode at fast_1p32V_m40C, written by views/sdc.tcl from constraints/aoa_shift.sdc with every figure resolved
-# Port delays on clk_cfg include the clock arrival at register pin u_cfg_regs.g_step[7].value[22]_reg/CLK of 0.421143 ns late (-max) and 0.381034 ns early (-min).
-# Port delays on clk_dsp include the clock arrival at register pin u_cross_lane.iq[18]_reg/CLK of 1.361412 ns late (-max) and 1.231754 ns early (-min).
+# Port delays on clk_cfg include the clock arrival at register pin u_cfg_regs.g_step[5].value[12]_reg/CLK of 0.418535 ns late (-max) and 0.378675 ns early (-min).
+# Port delays on clk_dsp include the clock arrival at register pin u_cross_lane.u_cordic.tag[95]_reg/CLK of 1.361244 ns late (-max) and 1.231602 ns early (-min).
 
 # clocks
 create_clock -name clk_dsp -period 40.0 [get_ports clk_dsp]
@@ -28,22 +28,22 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 # ports on clk_dsp
-set_input_delay -clock clk_dsp -max 17.361412 [get_ports {rst_dsp_n stave_valid stave_index[*] stave_i[*] stave_q[*] bus_in_valid bus_in_data[*] angle_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk_dsp -min 1.231754 [get_ports {rst_dsp_n stave_valid stave_index[*] stave_i[*] stave_q[*] bus_in_valid bus_in_data[*] angle_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk_dsp -max 14.638588 [get_ports {stave_ready bus_out_valid bus_out_data[*] angle_valid angle_sin[*] angle_weight[*] angle_residual[*] angle_baseline[*] angle_last scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk_dsp -min -1.231754 [get_ports {stave_ready bus_out_valid bus_out_data[*] angle_valid angle_sin[*] angle_weight[*] angle_residual[*] angle_baseline[*] angle_last scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock clk_dsp -max 17.361244 [get_ports {rst_dsp_n stave_valid stave_index[*] stave_i[*] stave_q[*] bus_in_valid bus_in_data[*] angle_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk_dsp -min 1.231602 [get_ports {rst_dsp_n stave_valid stave_index[*] stave_i[*] stave_q[*] bus_in_valid bus_in_data[*] angle_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk_dsp -max 14.638756 [get_ports {stave_ready bus_out_valid bus_out_data[*] angle_valid angle_sin[*] angle_weight[*] angle_residual[*] angle_baseline[*] angle_last scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk_dsp -min -1.231602 [get_ports {stave_ready bus_out_valid bus_out_data[*] angle_valid angle_sin[*] angle_weight[*] angle_residual[*] angle_baseline[*] angle_last scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # ports on clk_cfg
-set_input_delay -clock clk_cfg -max 16.421143 [get_ports {rst_cfg_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*] scan_in[7]}]
-set_input_delay -clock clk_cfg -min 0.381034 [get_ports {rst_cfg_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*] scan_in[7]}]
-set_output_delay -clock clk_cfg -max 15.578857 [get_ports {cfg_ack cfg_rdata[*] scan_out[7]}]
-set_output_delay -clock clk_cfg -min -0.381034 [get_ports {cfg_ack cfg_rdata[*] scan_out[7]}]
+set_input_delay -clock clk_cfg -max 16.418535 [get_ports {rst_cfg_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*] scan_in[7]}]
+set_input_delay -clock clk_cfg -min 0.378675 [get_ports {rst_cfg_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*] scan_in[7]}]
+set_output_delay -clock clk_cfg -max 15.581465 [get_ports {cfg_ack cfg_rdata[*] scan_out[7]}]
+set_output_delay -clock clk_cfg -min -0.378675 [get_ports {cfg_ack cfg_rdata[*] scan_out[7]}]
 
 # test controls, which reach both domains
-set_input_delay -clock clk_dsp -max 17.361412 [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_dsp -min 1.231754 [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_cfg -max 16.421143 -add_delay [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_cfg -min 0.381034 -add_delay [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_dsp -max 17.361244 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_dsp -min 1.231602 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_cfg -max 16.418535 -add_delay [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_cfg -min 0.378675 -add_delay [get_ports {scan_en test_mode}]
 
 # crossings
 # No chain crosses a clock, so the only paths between the domains are the

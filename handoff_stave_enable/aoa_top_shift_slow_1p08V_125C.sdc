@@ -1,6 +1,6 @@
 # aoa_top, shift mode at slow_1p08V_125C, written by views/sdc.tcl from constraints/aoa_shift.sdc with every figure resolved
-# Port delays on clk_cfg include the clock arrival at register pin u_cfg_regs.g_step[5].value[8]_reg/CLK of 1.057335 ns late (-max) and 0.956636 ns early (-min).
-# Port delays on clk_dsp include the clock arrival at register pin u_filter_bank.u_dft.band_sum[3][10]_reg/CLK of 3.463497 ns late (-max) and 3.133640 ns early (-min).
+# Port delays on clk_cfg include the clock arrival at register pin u_cfg_regs.g_step[3].value[8]_reg/CLK of 1.049838 ns late (-max) and 0.949854 ns early (-min).
+# Port delays on clk_dsp include the clock arrival at register pin u_scaler.out_low[0]_reg/CLK of 3.462991 ns late (-max) and 3.133183 ns early (-min).
 
 # clocks
 create_clock -name clk_dsp -period 40.0 [get_ports clk_dsp]
@@ -28,22 +28,22 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 # ports on clk_dsp
-set_input_delay -clock clk_dsp -max 19.463497 [get_ports {rst_dsp_n stave_valid stave_index[*] stave_i[*] stave_q[*] bus_in_valid bus_in_data[*] angle_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk_dsp -min 3.133640 [get_ports {rst_dsp_n stave_valid stave_index[*] stave_i[*] stave_q[*] bus_in_valid bus_in_data[*] angle_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk_dsp -max 12.536503 [get_ports {stave_ready bus_out_valid bus_out_data[*] angle_valid angle_sin[*] angle_weight[*] angle_residual[*] angle_baseline[*] angle_last scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk_dsp -min -3.133640 [get_ports {stave_ready bus_out_valid bus_out_data[*] angle_valid angle_sin[*] angle_weight[*] angle_residual[*] angle_baseline[*] angle_last scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock clk_dsp -max 19.462991 [get_ports {rst_dsp_n stave_valid stave_index[*] stave_i[*] stave_q[*] bus_in_valid bus_in_data[*] angle_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk_dsp -min 3.133183 [get_ports {rst_dsp_n stave_valid stave_index[*] stave_i[*] stave_q[*] bus_in_valid bus_in_data[*] angle_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk_dsp -max 12.537009 [get_ports {stave_ready bus_out_valid bus_out_data[*] angle_valid angle_sin[*] angle_weight[*] angle_residual[*] angle_baseline[*] angle_last scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk_dsp -min -3.133183 [get_ports {stave_ready bus_out_valid bus_out_data[*] angle_valid angle_sin[*] angle_weight[*] angle_residual[*] angle_baseline[*] angle_last scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # ports on clk_cfg
-set_input_delay -clock clk_cfg -max 17.057335 [get_ports {rst_cfg_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*] scan_in[7]}]
-set_input_delay -clock clk_cfg -min 0.956636 [get_ports {rst_cfg_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*] scan_in[7]}]
-set_output_delay -clock clk_cfg -max 14.942665 [get_ports {cfg_ack cfg_rdata[*] scan_out[7]}]
-set_output_delay -clock clk_cfg -min -0.956636 [get_ports {cfg_ack cfg_rdata[*] scan_out[7]}]
+set_input_delay -clock clk_cfg -max 17.049838 [get_ports {rst_cfg_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*] scan_in[7]}]
+set_input_delay -clock clk_cfg -min 0.949854 [get_ports {rst_cfg_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*] scan_in[7]}]
+set_output_delay -clock clk_cfg -max 14.950162 [get_ports {cfg_ack cfg_rdata[*] scan_out[7]}]
+set_output_delay -clock clk_cfg -min -0.949854 [get_ports {cfg_ack cfg_rdata[*] scan_out[7]}]
 
 # test controls, which reach both domains
-set_input_delay -clock clk_dsp -max 19.463497 [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_dsp -min 3.133640 [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_cfg -max 17.057335 -add_delay [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_cfg -min 0.956636 -add_delay [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_dsp -max 19.462991 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_dsp -min 3.133183 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_cfg -max 17.049838 -add_delay [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_cfg -min 0.949854 -add_delay [get_ports {scan_en test_mode}]
 
 # crossings
 # No chain crosses a clock, so the only paths between the domains are the
