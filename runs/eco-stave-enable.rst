@@ -54,10 +54,11 @@ e01-a   staging flops among their data loads, root and three        +0.111     +
 e01-b   staging flops at the step registers, leaves regrouped       +0.111     +0.071     0.184         0.302
         from the legal places
 e01-c   no root buffer, four buf_4 leaves (placement only)          \-         \-         \-            \-
-e01-d   gate clocked one level above the step gates, root, four    +0.111     +0.071     0.184         0.166
+e01-d   gate clocked a level above the step gates, root, four       +0.111     +0.071     0.184         0.166
         buf_4 leaves, a delay cell on each leaf
 e01-e   fanout limit kept (taps, fanout buffers, new tie cells)     +0.111     +0.027     0.206         0.172
 e01-f   scan predecessors on the new flop's own clock leaf          +0.111     +0.071     0.198         0.177
+e01-g   a buffer of its own behind every port that the logic reads  +0.111     +0.071     0.188         0.182
 ======  ==========================================================  =========  =========  ============  ============
 
 e01-a put the staging register where its data pulled it: its flops spread
@@ -80,12 +81,134 @@ flop after a flop on its own clock leaf where a chain within one flop of
 the shortest has one (31 of 62 do); its worst hold is release 1.2's.
 
 e01-f is ``make eco`` and ``make eco-views`` in the project folder, with
-``build/flow`` linked to run r12-b's build. Its place database is
-bit-identical to the script run before it. Times: synthesis of the patched
-RTL 62 s, placement 50 s, routing 1,308 s (detailed route 639 s and one
-antenna round), GDS 12 s.
+``build/flow`` linked to run r12-b's build; its place database is
+bit-identical to the script run before it. Sign-off of e01-f failed on one
+item: six ports (``cfg_addr[2]``, ``cfg_wdata[8]``, ``[9]``, ``[10]``,
+``[11]``, ``[16]``) met logic with no buffer between, because the nets
+behind their port buffers had no room and the new logic joined the ports'
+own nets. From e01-g such a signal takes a buffer of its own on the port's
+net. That sign-off run was stopped once the miss was known, and a pattern
+match that stopped it also ended the recipe shell of the clean-clone run
+r13-a (below) after its release sign-off; the rest of that recipe was then
+run command by command in the same clone.
 
-Results of e01-f
-----------------
+e01-g (commit f2f8795) is the layout of release 1.3: ``make eco`` (62 s
+synthesis of the patched RTL, 46 s placement, 1,593 s routing, 11 s GDS)
+and ``make eco-views`` on run r12-b's build, then sign-off with
+``--record``.
 
-RESULTS
+Run r13-a is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone with
+``build/`` empty, started at commit 170615f and brought to commit 4ae9431
+before its ECO steps (the commits between change only the ECO's scripts,
+views and documents, none of release 1.2's stages). Its release 1.2 build is
+bit-identical to run r12-b (final database, DEF and netlist), sign-off gave
+SIGNOFF PASS for ``aoa`` (29 passed, figures equal to the record), and the
+own checks passed. Its ECO build (synthesis, placement database, final
+database and DEF) is bit-identical to e01-g.
+
+Results
+-------
+
+Sign-off of e01-g (``signoff run signoff/aoa_stave_enable.toml --record``)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  rebuilt      11 of 11 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        7 of 7 items passed
+    SIGNOFF PASS aoa_stave_enable: 31 passed; not applicable: levels, faults, record
+
+Sign-off's frozen figures: 294 cells added, 93 removed, 0 resized, 0 moved,
+1,224 nets routed again (504 nets whose pins changed, and neighbours that
+the detailed router moved to clear its own markers). Ports, pins, pin order
+and outline are those of release 1.2.
+
+Timing, sign-off's view of the flow on extracted wires (worst slack, ns):
+
+==============================  ============  ============
+Check                           Release 1.2   Release 1.3
+==============================  ============  ============
+setup, func, slow               +0.111        +0.111
+setup, func, fast               +2.537        +2.535
+setup, shift, slow              +5.552        +5.546
+setup, shift, fast              +6.650        +6.648
+hold, func, slow                +0.209        +0.204
+hold, func, fast                +0.071        +0.071
+hold, shift, slow               +0.209        +0.204
+hold, shift, fast               +0.071        +0.071
+==============================  ============  ============
+
+The new registers' worst paths as sign-off times them (``make
+eco-accept-report``; slow corner setup, fast corner hold, func mode)::
+
+    into the accept register         worst slack   2.165 ns, u_scaler.candidate_step[2]_reg/Q to u_scaler.out_accept_reg/D
+    out of the accept register       worst slack   4.527 ns, u_scaler.out_accept_reg/Q to u_fit_loop.loop_preset[7]_reg/D
+    into the staging register        worst slack   6.912 ns, cfg_wdata[19] to u_cfg_regs.stave_enable[19]_reg/D
+    out of the table's enable bits   worst slack   3.192 ns, u_band_table.g_copy[0].enable[18]_reg/Q to u_scaler.out_accept_reg/D
+    into the accept register         worst slack   0.187 ns (hold), u_scaler.candidate_weight[3]_reg/Q to u_scaler.out_accept_reg/D
+    into the table's enable bits     worst slack   0.086 ns (hold), u_cross_lane.u_cordic.vector[687]_reg/Q to u_band_table.g_copy[0].enable[10]_reg/SCD
+
+The step-0 preset now starts from a register: its worst path begins at
+``u_scaler.out_accept_reg`` with 4.527 ns to spare, where release 1.2's
+compare fed it in the same cycle. The fit loop is unchanged at +0.111 ns
+estimate to estimate, 72 of 72 loop endpoints plain one-period checks. At
+placement, on wire estimates with OCV, the accept register had 2.545 ns in
+and 4.487 ns out.
+
+================================  ===================  ===================
+Figure                            Release 1.2 (r12-b)  Release 1.3 (e01-g)
+================================  ===================  ===================
+power, workload, typical          78.70 mW             78.78 mW
+clock network power               11.15 mW             11.16 mW
+clk_dsp insertion, slow           3.211 to 3.389 ns    3.210 to 3.398 ns
+clk_dsp skew, slow / fast         0.177 / 0.076 ns     0.188 / 0.084 ns
+clk_cfg insertion, slow           0.897 to 1.044 ns    0.905 to 1.087 ns
+clk_cfg skew, slow / fast         0.147 / 0.062 ns     0.182 / 0.074 ns
+SRAM clock lead, slow             0.976 to 1.078 ns    0.977 to 1.078 ns
+SRAM clock lead, fast             0.360 to 0.411 ns    0.360 to 0.411 ns
+registers clk_dsp / clk_cfg       5,708 / 263          5,749 / 284
+scan chains                       7 x 815/816, 263     820, 822, 822, 821,
+                                                       822, 822, 820; 284
+cells without fill                45,175               45,385
+cell area                         806,267 um2          812,539 um2
+utilization                       56.6%                56.9%
+static IR drop                    0.10% (1.26 mV)      0.10% (1.26 mV)
+================================  ===================  ===================
+
+Own checks on the layout of e01-g: scan shift through the 8 chains (6,033
+flops, longest 822), the four-state reset simulation on sign-off's final
+netlist, nothing on TopMetal2, and ``make measure-layout`` (skew and SRAM
+leads within their bars) passed. The released bench (11 runs) passed on the
+patched RTL, on the synthesized netlist and on the final netlist
+(``--only design,bench,gatesim`` with ``design_released_bench.json``).
+
+Function checks of the patched copy: bench 12 runs, coverage 100% of lines
+(922) and branches (333), mutants 27 of 30 and 19 of 20; the survivors
+(divider bit 12, band table capture without ``commit_ack``, the commit
+request synchronizer's first stage without reset, ``u_stave_in.dropping``
+stuck at 0) are those of release 1.2 or of the same kind, and the draw put
+three mutants on the new logic, which the new run caught. The new run also
+failed on the RTL before the reload-cycle read was fixed, and on the
+released RTL (189 errors).
+
+Not checked or open
+-------------------
+
+* The accept net of release 1.2 is found by random simulation (4,096
+  vectors); equivalence of the final netlist with the patched RTL's
+  synthesis, which passed, is what proves the rewiring.
+* The ECO's placement leaves the staging register spread over about 300 um
+  around the step registers, where free sites are few; its clock leaves
+  were balanced with one delay cell each, and clk_cfg skew grew from 0.147
+  to 0.182 ns.
+* 31 of the 62 new flops have a scan predecessor on their own clock leaf;
+  the others follow a flop of another branch, the worst with 0.086 ns of
+  hold at the fast corner, above sign-off's 0 and the flow's 0.08 ns margin.
+* The ECO's flow runs only in ``make signoff``; CI can't build its start.

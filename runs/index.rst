@@ -58,6 +58,17 @@ r12-a/s    8      sign-off    +0.111       0          +0.071     0         0    
 r12-b/e    8      ECO         +0.111       0          +0.071     0         0          45,175    806,267     `release-1.2`_
 r12-b/s    8      sign-off    +0.111       0          +0.071     0         0          45,175    806,267     `release-1.2`_
 r12-b/r    8      release     +0.111       0          +0.071     0         0          45,175    806,267     `release-1.2`_
+e01-a      8      ECO         +0.111       0          +0.015     0         0          \-        \-          `eco-stave-enable`_
+e01-b      8      ECO         +0.111       0          +0.071     0         0          \-        \-          `eco-stave-enable`_
+e01-c      8      placement   \-           \-         \-         \-        \-         \-        \-          `eco-stave-enable`_
+e01-d      8      ECO         +0.111       0          +0.071     0         0          \-        812,330     `eco-stave-enable`_
+e01-d/s    8      sign-off    +0.111       0          +0.071     0         0          \-        812,330     `eco-stave-enable`_
+e01-e      8      ECO         +0.111       0          +0.027     0         0          45,376    \-          `eco-stave-enable`_
+e01-f      8      ECO         +0.111       0          +0.071     0         0          \-        \-          `eco-stave-enable`_
+e01-g      8      ECO         +0.111       0          +0.071     0         0          45,385    812,539     `eco-stave-enable`_
+e01-g/s    8      sign-off    +0.111       0          +0.071     0         0          45,385    812,539     `eco-stave-enable`_
+r13-a/e    8      ECO         +0.111       0          +0.071     0         0          45,175    806,267     `eco-stave-enable`_
+r13-a/s    8      sign-off    +0.111       0          +0.071     0         0          45,175    806,267     `eco-stave-enable`_
 =========  =====  ==========  ===========  =========  =========  ========  =========  ========  ==========  ======================================
 
 The flow's timing of run r08-d against sign-off's, endpoint by endpoint, is
@@ -73,6 +84,14 @@ differs only in the ECO stage, r12-b from an empty build folder); the
 split wire of r11-b, fixed in their ECO stage, is in `split-wire`_, and
 sign-off's power of release 1.2 by kind of cell in `power-r12`_.
 
+The e01 runs are the stave-enable ECO (release 1.3) on run r12-b's final
+database, with the ECO's stages only; their hold is sign-off's view of the
+flow and the ECO rows' DRC the router's count. Run e01-d's sign-off failed
+on fanout, and e01-f's sign-off was stopped on a port-buffer miss. Run
+r13-a rebuilt release 1.2 in a clean clone (bit-identical to r12-b, its rows
+above) and then the ECO, bit-identical to e01-g (`eco-stave-enable`_).
+
+.. _eco-stave-enable: eco-stave-enable.rst
 .. _place-corridor: place-corridor.rst
 .. _prototype-length: prototype-length.rst
 .. _multiplier-depth: multiplier-depth.rst

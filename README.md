@@ -14,6 +14,80 @@ The specification is in `doc/` (`specification.rst`, `interface.rst`,
 `floorplan.rst`, `design_review.rst`, `integration.rst`), the run records in
 `runs/` (`runs/index.rst` lists every run).
 
+## Release 1.3 (stave enable)
+
+Release 1.3 is the commit that adds this section. It adds `STAVE_ENABLE`
+(register 0x20, bits 19:0), which leaves the staves that software disables
+out of the fit: baseline b is used only when staves b and b + 1 are both
+enabled, and a step of a baseline that is not used is not accepted
+(`doc/interface.rst`, Registers). At its reset value 0xFFFFF the block
+behaves exactly as release 1.2. The change is a functional ECO on release
+1.2's signed-off layout: release 1.2's RTL and scripts are unchanged and
+`make` still rebuilds its database, the RTL and test changes are patches in
+`eco/stave_enable/`, and `make eco` wires the change into release 1.2's
+final database with no start cell moved (`runs/eco-stave-enable.rst`).
+
+![Routed layout of release 1.3 with the ECO's new cells ringed, run e01-g](runs/eco-stave-enable.png)
+
+What changed from release 1.2:
+
+* RTL (`eco/stave_enable/rtl.patch`): a 20-bit staging register behind its
+  own clock gate with a reload flag in `u_cfg_regs`, 20 enable bits in each
+  table copy of `u_band_table`, and the step's accept computed in the
+  scaler's output stage from the threshold and the baseline's two enable
+  bits of its copy and registered (`u_scaler.out_accept`), so the fit
+  loop's estimate and preset paths gain nothing.
+* Tests: the model gains the enable, one new case file, and one more bench
+  run (`+test=stave_enable`) with the cases listed in the record; the
+  released bench runs unchanged on the patched RTL and final netlist.
+* Layout: 294 cells added before routing (62 flops, a clock gate, 188
+  logic cells mapped by Yosys, 9 port buffers for the newly read pins, 18
+  fanout buffers, a root and four leaf clock buffers, 3 clock delay cells
+  and 8 tie cells), 93 removed (the old accept compare and the cells that
+  fed only it), none moved or resized, and the changed nets routed again.
+* Sign-off: `signoff/aoa_stave_enable.toml`, with the same limits, a
+  `[frozen]` table (start at release 1.2's final database; ports, pins, pin
+  order and outline kept), the goals cells_moved at most 0, power_mw at
+  most 80 and clock_power_mw at most 13.8, and its own hand-off views in
+  `handoff_stave_enable/`.
+
+`signoff run signoff/aoa_stave_enable.toml --record` on the ECO's layout
+of run e01-g (commit f2f8795, `make eco` and `make eco-views` on release
+1.2's build of run r12-b) gave **SIGNOFF PASS** for level `aoa_stave_enable`
+(31 checks passed, among them lock, frozen, equiv, rebuilt and the goals)
+and wrote its record to `runs/signoff.csv`. The released bench passed on the
+patched RTL and on both netlists, and the project's own checks passed on the
+ECO's layout. In a clean clone with `build/` empty (run r13-a), `make
+signoff SIGNOFF_FLAGS=--record` rebuilt release 1.2 bit for bit and gave
+SIGNOFF PASS for `aoa` (29 checks, figures unchanged), and then built the
+ECO bit-identical to run e01-g, whose sign-off in that clone follows this
+commit, with the release run (`runs/eco-stave-enable.rst`).
+
+Figures of release 1.3 (run e01-g) against its targets, at the slow corner
+with 5% OCV unless named:
+
+| Target | Specification | Measured | State |
+|---|---|---|---|
+| No start cell moved (`cells_moved`) | 0 | 0 (294 cells added, 93 removed, 0 resized, 1,224 nets routed again) | met |
+| Ports, pins, pin order, outline | release 1.2's | kept (frozen check) | met |
+| Power, workload, typical corner | at most 80 mW | 78.78 mW (release 1.2: 78.70) | met |
+| Clock network power | at most 13.8 mW | 11.16 mW (11.15) | met |
+| Setup, every mode and corner | slack >= 0 | +0.111 ns func, +5.546 ns shift; +2.535 and +6.648 ns at the fast corner | met |
+| Hold, every mode and corner | slack >= 0 | +0.071 ns at the fast corner, +0.204 ns at the slow one | met |
+| Accept register (the step-0 preset path) | no longer than release 1.2 | +2.165 ns into it, +4.527 ns out of it to the preset; fit loop +0.111 ns, 72 of 72 plain one-period checks | met |
+| clk_dsp skew (`make measure-layout`) | at most 0.25 ns | 0.188 ns (release 1.2: 0.177), 0.084 ns at the fast corner | met |
+| SRAM clock lead | 1.00 +- 0.15 ns | 0.977 to 1.078 ns | met |
+| Scan | every new flop in a chain of its clock | 7 clk_dsp chains of 820 to 822, clk_cfg 284; shift simulation passes | met |
+| Slew, capacitance, fanout, port buffers | limits | no violation | met |
+| Equivalence with the patched RTL's synthesis | registers pair | pass | met |
+| Bench, coverage, mutants (patched copy) | 12 runs; 90%; 26 of 30, 14 of 20 | pass; 100% lines and branches; 27 of 30, 19 of 20 | met |
+| Released bench on the patched RTL and final netlist | 11 runs pass | pass | met |
+| DRC, LVS, antennas, IR drop | clean, 3% | pass, 0.10% | met |
+
+Release 1.2 stays the design in `handoff/`; release 1.3's views are in
+`handoff_stave_enable/`, and `doc/integration.rst` (Release 1.3) says what
+changes for the top.
+
 ## Release 1.2
 
 Release 1.2 is commit 7ba61da. It recovers power on the layout of release 1.0
@@ -113,6 +187,32 @@ the register leaves, not the registers, held the power that the layout
 could recover, and the flip-flops' own 42.9 mW are now 54.5% of the total.
 
 ## Closed and open
+
+Closed in release 1.3: the stave enable, signed off as a functional ECO on
+release 1.2's layout with no start cell moved, and release 1.2 rebuilt and
+signed off unchanged in the same run.
+
+Open points and known weaknesses of release 1.3, besides those of release
+1.2 below:
+
+* The ECO finds release 1.2's accept net by random simulation of the start
+  netlist (4,096 vectors); the equivalence check of the final netlist
+  against the patched RTL's synthesis is what proves the rewiring.
+* The staging register found free sites only over about 300 um around the
+  step registers; its leaves were balanced with delay cells, and clk_cfg
+  skew grew from 0.147 to 0.182 ns at the slow corner (no target applies
+  to clk_cfg). clk_dsp skew grew from 0.177 to 0.188 ns.
+* 31 of the 62 new flops follow a flop on their own clock leaf in the scan
+  chains; the others follow a flop of another branch, the worst with
+  0.086 ns of hold at the fast corner.
+* The new bench run checks the seed-valid flag only through records (with
+  stave 0 disabled from reset the seed is 0 either way); the model's tests
+  check the flag itself. Its reads in the reload cycle run on a quiet link.
+* The clean-clone run r13-a was stopped once after its release sign-off by
+  a process match of the project's own, and the rest of `make signoff`'s
+  recipe was run command by command in the same clone
+  (`runs/eco-stave-enable.rst`).
+* The ECO's own flow runs only in `make signoff`; CI can't build its start.
 
 Closed in release 1.2: the power and clock-network targets; the clk_dsp
 skew (0.440 ns in release 1.0, 0.177 ns now) and the angle-store SRAM
