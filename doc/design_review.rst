@@ -232,3 +232,12 @@ E-5       After a ``clk_cfg`` reset alone the staging  medium    Software writes
           every stave and a failed stave is back in              Registers)
           the fit
 ========  ===========================================  ========  ==========================================  ==========================================
+
+Outcome in run e01-g, the layout of release 1.3: the frozen check and the
+``cells_moved`` goal passed with no start cell moved (E-1); the accept
+register has 2.165 ns of setup slack in and 4.527 ns out to the preset, and
+setup passed at both corners (E-2); in the clean-clone run r13-a both
+configurations passed their ``rebuilt`` checks from the one build folder,
+``handoff/`` against release 1.2 and ``handoff_stave_enable/`` against the
+ECO (E-3); ``--only lock`` passes on the ECO's configuration (E-4); and the
+ECO's bench run covers the repeated COMMIT after a ``clk_cfg`` reset (E-5).

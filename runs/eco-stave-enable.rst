@@ -155,7 +155,8 @@ eco-accept-report``; slow corner setup, fast corner hold, func mode)::
     into the accept register         worst slack   0.187 ns (hold), u_scaler.candidate_weight[3]_reg/Q to u_scaler.out_accept_reg/D
     into the table's enable bits     worst slack   0.086 ns (hold), u_cross_lane.u_cordic.vector[687]_reg/Q to u_band_table.g_copy[0].enable[10]_reg/SCD
 
-The step-0 preset now starts from a register: its worst path begins at
+The report stops with an error on a layout without the new registers (seen
+on release 1.2's final database). The step-0 preset now starts from a register: its worst path begins at
 ``u_scaler.out_accept_reg`` with 4.527 ns to spare, where release 1.2's
 compare fed it in the same cycle. The fit loop is unchanged at +0.111 ns
 estimate to estimate, 72 of 72 loop endpoints plain one-period checks. At
@@ -198,8 +199,48 @@ three mutants on the new logic, which the new run caught. The new run also
 failed on the RTL before the reload-cycle read was fixed, and on the
 released RTL (189 errors).
 
+Clean clone and release run
+---------------------------
+
+In run r13-a the ECO's steps ran in the clean clone after release 1.2's
+sign-off: ``make eco eco-views`` (synthesis 56 s, placement 64 s, routing
+1,633 s, views 11 minutes), then sign-off with ``--record``, which gave
+SIGNOFF PASS for ``aoa_stave_enable`` with 30 checks (lock not applicable
+in a clone; the record it wrote equals the committed one), then the
+released bench on the patched RTL and netlists (design 14, bench 15,
+gatesim 22 of 22) and the own checks on the ECO's layout, all passing. Its
+synthesis, placement database, final database and DEF and its eleven
+committed views are bit-identical to run e01-g's. Release 1.2's part of
+r13-a took 2 hours 11 minutes (flow 95 minutes, views 11, sign-off 26),
+the ECO's part about 80 minutes.
+
+The release bars were then applied to that build from the project's own
+folder at commit 12b1204::
+
+    signoff run signoff/aoa_stave_enable.toml --release -D flow=<build of run r13-a>/eco/stave_enable/flow -D start=<build of run r13-a>/flow --out build/signoff/release-1.3 -j 4
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      11 of 11 items passed, 1 s
+    PASS  frozen       4 of 4 items passed, 145 s
+    PASS  equiv        6 of 6 items passed, 115 s
+    PASS  slack        42 of 42 items passed, 663 s
+    PASS  gatesim      24 of 24 items passed, 854 s
+    PASS  mutants      2 of 2 items passed, 961 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS aoa_stave_enable: 32 passed; not applicable: levels, faults
+
+CI (``.ci/run`` in a clean clone with an empty home folder) passed on
+commit 12b1204.
+
 Not checked or open
 -------------------
+
+* Run r13-a's ``make signoff`` was not one uninterrupted run: its recipe
+  shell was ended after release 1.2's sign-off by a process match aimed at
+  the superseded sign-off of e01-f, and the clone was brought from commit
+  170615f to 4ae9431 (the ECO's scripts, views and documents) before its
+  ECO steps, which were then run by the recipe's own commands.
 
 * The accept net of release 1.2 is found by random simulation (4,096
   vectors); equivalence of the final netlist with the patched RTL's

@@ -69,6 +69,9 @@ e01-g      8      ECO         +0.111       0          +0.071     0         0    
 e01-g/s    8      sign-off    +0.111       0          +0.071     0         0          45,385    812,539     `eco-stave-enable`_
 r13-a/e    8      ECO         +0.111       0          +0.071     0         0          45,175    806,267     `eco-stave-enable`_
 r13-a/s    8      sign-off    +0.111       0          +0.071     0         0          45,175    806,267     `eco-stave-enable`_
+r13-a/x    8      ECO         +0.111       0          +0.071     0         0          45,385    812,539     `eco-stave-enable`_
+r13-a/xs   8      sign-off    +0.111       0          +0.071     0         0          45,385    812,539     `eco-stave-enable`_
+r13-a/xr   8      release     +0.111       0          +0.071     0         0          45,385    812,539     `eco-stave-enable`_
 =========  =====  ==========  ===========  =========  =========  ========  =========  ========  ==========  ======================================
 
 The flow's timing of run r08-d against sign-off's, endpoint by endpoint, is
@@ -88,8 +91,9 @@ The e01 runs are the stave-enable ECO (release 1.3) on run r12-b's final
 database, with the ECO's stages only; their hold is sign-off's view of the
 flow and the ECO rows' DRC the router's count. Run e01-d's sign-off failed
 on fanout, and e01-f's sign-off was stopped on a port-buffer miss. Run
-r13-a rebuilt release 1.2 in a clean clone (bit-identical to r12-b, its rows
-above) and then the ECO, bit-identical to e01-g (`eco-stave-enable`_).
+r13-a rebuilt release 1.2 in a clean clone (bit-identical to r12-b; rows
+r13-a/e and /s) and then the ECO, bit-identical to e01-g (rows r13-a/x, its
+sign-off /xs and the release run /xr, `eco-stave-enable`_).
 
 .. _eco-stave-enable: eco-stave-enable.rst
 .. _place-corridor: place-corridor.rst

@@ -8,7 +8,7 @@ weight and a residual for every baseline of every range sample. It is one flat
 block on IHP SG13G2, clocked at 137.5 MHz, with six 256x32 SRAMs and a 257-bit
 bus of the imaging block that crosses it west to east in two stages.
 
-![Routed layout of release 1.2, run r12-b](runs/final.png)
+![Routed layout of release 1.3, run e01-g, with the cells of the stave-enable ECO ringed](runs/eco-stave-enable.png)
 
 The specification is in `doc/` (`specification.rst`, `interface.rst`,
 `floorplan.rst`, `design_review.rst`, `integration.rst`), the run records in
@@ -16,7 +16,7 @@ The specification is in `doc/` (`specification.rst`, `interface.rst`,
 
 ## Release 1.3 (stave enable)
 
-Release 1.3 is the commit that adds this section. It adds `STAVE_ENABLE`
+Release 1.3 is commit 12b1204. It adds `STAVE_ENABLE`
 (register 0x20, bits 19:0), which leaves the staves that software disables
 out of the fit: baseline b is used only when staves b and b + 1 are both
 enabled, and a step of a baseline that is not used is not accepted
@@ -26,8 +26,6 @@ behaves exactly as release 1.2. The change is a functional ECO on release
 `make` still rebuilds its database, the RTL and test changes are patches in
 `eco/stave_enable/`, and `make eco` wires the change into release 1.2's
 final database with no start cell moved (`runs/eco-stave-enable.rst`).
-
-![Routed layout of release 1.3 with the ECO's new cells ringed, run e01-g](runs/eco-stave-enable.png)
 
 What changed from release 1.2:
 
@@ -60,8 +58,14 @@ patched RTL and on both netlists, and the project's own checks passed on the
 ECO's layout. In a clean clone with `build/` empty (run r13-a), `make
 signoff SIGNOFF_FLAGS=--record` rebuilt release 1.2 bit for bit and gave
 SIGNOFF PASS for `aoa` (29 checks, figures unchanged), and then built the
-ECO bit-identical to run e01-g, whose sign-off in that clone follows this
-commit, with the release run (`runs/eco-stave-enable.rst`).
+ECO bit-identical to run e01-g and gave SIGNOFF PASS for `aoa_stave_enable`
+(30 checks; lock not applicable in a clone, the record written and equal to
+the committed one), with the released bench and the own checks passing on
+both layouts. `signoff run signoff/aoa_stave_enable.toml --release` on the
+build of r13-a, from the project's folder at commit 12b1204, gave **SIGNOFF
+PASS** with 32 checks, lock, rebuilt and record included
+(`runs/eco-stave-enable.rst`). Release 1.3 is signed off; `make signoff`
+of r13-a was not one uninterrupted run (see the open points).
 
 Figures of release 1.3 (run e01-g) against its targets, at the slow corner
 with 5% OCV unless named:
