@@ -22,8 +22,8 @@ out of the fit: baseline b is used only when staves b and b + 1 are both
 enabled, and a step of a baseline that is not used is not accepted
 (`doc/interface.rst`, Registers). At its reset value 0xFFFFF the block
 behaves exactly as release 1.2. The change is a functional ECO on release
-1.2's signed-off layout: release 1.2's RTL and scripts are unchanged and
-`make` still rebuilds its database, the RTL and test changes are patches in
+1.2's signed-off layout: release 1.2's RTL and flow scripts are unchanged
+and `make` still rebuilds its database, the RTL and test changes are patches in
 `eco/stave_enable/`, and `make eco` wires the change into release 1.2's
 final database with no start cell moved (`runs/eco-stave-enable.rst`).
 
@@ -43,6 +43,11 @@ What changed from release 1.2:
   fanout buffers, a root and four leaf clock buffers, 3 clock delay cells
   and 8 tie cells), 93 removed (the old accept compare and the cells that
   fed only it), none moved or resized, and the changed nets routed again.
+* Views: the LEF view's check (`views/lef.tcl`) takes its list of unread
+  inputs from the configuration it is given, so that it serves the ECO,
+  which reads every `cfg_wdata` bit; release 1.2's views built with it are
+  unchanged (its `rebuilt` check passed in run r13-a). This is the one
+  script shared with release 1.2 that changed.
 * Sign-off: `signoff/aoa_stave_enable.toml`, with the same limits, a
   `[frozen]` table (start at release 1.2's final database; ports, pins, pin
   order and outline kept), the goals cells_moved at most 0, power_mw at
