@@ -241,3 +241,40 @@ configurations passed their ``rebuilt`` checks from the one build folder,
 ``handoff/`` against release 1.2 and ``handoff_stave_enable/`` against the
 ECO (E-3); ``--only lock`` passes on the ECO's configuration (E-4); and the
 ECO's bench run covers the repeated COMMIT after a ``clk_cfg`` reset (E-5).
+
+
+Review of the kit-Liberty timing ECO
+------------------------------------
+
+The plan of release 1.4, which signs release 1.3's layout off under the
+kit's own standard-cell Liberty (revision 0.1.4) as a timing ECO on that
+layout, came with five findings. Each names its failing case, its fix in the
+plan and the test or run that covers it. The ECO's sign-off configuration is
+``signoff/aoa_kit_liberty.toml``; its scripts are in ``eco/kit_liberty/``.
+
+========  ===========================================  ========  ==========================================  ==========================================
+Id        Failing case                                 Severity  Fix                                         Covered by
+========  ===========================================  ========  ==========================================  ==========================================
+L-1       Every flow, view and check script reads the  high      One override of the standard-cell Liberty   The Liberty named in sign-off's own
+          standard cells from the flow's settings,               folder (``STDCELL_LIB_DIR``, read by        scripts and in the ECO's stage logs;
+          which name the platform's revision 0.1.3,              ``flow/settings.tcl``), set by every        releases 1.2 and 1.3 rebuilt bit for bit
+          so the ECO would repair against the old                kit_liberty target and by none of releases  (their ``rebuilt`` checks, and the final
+          library and pass its own timing while                  1.2 and 1.3; the ECO's placement stage      databases equal to runs r12-b and e01-g)
+          sign-off fails                                         stops unless it reads the kit's folder
+L-2       Judged before routing on the negative        high      The routing stage extracts and times as     The routed stage's summary under 0.1.4
+          endpoints only, the fixes leave endpoints              sign-off does, repairs in rounds to the     and its stop on a miss, then sign-off
+          just above zero that rerouting pushes below            flow's margins (0.05 ns setup, 0.08 ns
+          it                                                     hold), and stops with an error if a miss
+                                                                 remains
+L-3       Clock-side fixes (delay cells on leaves)     high      Data side only: the repairs edit no clock   ``make measure-layout`` on the new
+          break skew and hold, and cannot help the               net; the fit loop gets sizes and buffers    layout (skew, SRAM leads), hold at the
+          fit loop, which launches and captures on its           on its own paths                            fast corner, the fit-loop report before
+          own registers                                                                                      and after
+L-4       Power under the upper capacitance ends:      medium    Cells with setup slack are sized down       Power in the before run and the goals of
+          the timer counts them in power too, and the            before any cell is added, and the hold      the final sign-off
+          goal of 80 mW has 1.22 mW of margin at                 cells' cost is judged at placement
+          release 1.3
+L-5       A run meant to fail inside ``make            medium    The before run is ``make kit-before``,      The before run in the run record only,
+          signoff`` makes every release run exit                 outside ``make signoff``, and its figures   and ``make signoff`` exiting 0 on a pass
+          non-zero and hides a real failure                      go to the run record
+========  ===========================================  ========  ==========================================  ==========================================

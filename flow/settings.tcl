@@ -14,8 +14,22 @@ set corners {slow fast}
 # The standard cells are read from the platform's folder, as at sign-off. The
 # kit's own revision gives every input pin a capacitance range, which cost
 # the fit loop 0.19 ns of setup slack against sign-off (run r08-d).
-set cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# Releases 1.2 and 1.3 read the platform's revision 0.1.3. The timing ECO of
+# release 1.4 (kit_liberty) sets STDCELL_LIB_DIR to the kit's own folder of
+# revision 0.1.4 in every target of its own, for the flow, views and checks.
+if {[info exists ::env(STDCELL_LIB_DIR)] && $::env(STDCELL_LIB_DIR) ne ""} {
+  set cell_lib_dir $::env(STDCELL_LIB_DIR)
+} else {
+  set cell_lib_dir $platform_dir/lib
+}
+set cell_lib(slow) $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast) $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib
+set cell_lib(typ) $cell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib
+foreach corner {slow fast typ} {
+  if {![file exists $cell_lib($corner)]} {
+    error "settings: no standard-cell Liberty $cell_lib($corner)"
+  }
+}
 foreach corner $corners {
   set macro_libs($corner) {}
 }

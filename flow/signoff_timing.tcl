@@ -1,7 +1,9 @@
 # Timing of a stage as sign-off reads it, sourced after common.tcl
 
 # corners: standard cell Liberty, SRAM Liberty, factor on the extracted capacitance
-# Sign-off reads the standard cells from the platform's folder (revision 0.1.3).
+# Sign-off of releases 1.2 and 1.3 reads the standard cells from the
+# platform's folder (revision 0.1.3), release 1.4 from the kit's (0.1.4):
+# cell_lib_dir of the settings follows the configuration in use.
 # The kit's own files (0.1.4) give every input pin a capacitance range, whose
 # upper end OpenSTA takes for late arrivals and lower end for early ones,
 # 11.6% above and 10% below nominal on average. Timed with those, the fit loop
@@ -14,9 +16,9 @@ set signoff_corners {
 set signoff_modes {func shift}
 
 proc signoff_liberty {corner} {
-  global platform_dir kit_dir macro_masters signoff_corners
+  global cell_lib_dir kit_dir macro_masters signoff_corners
   lassign [dict get $signoff_corners $corner] cells srams
-  set files [list $platform_dir/lib/sg13g2_stdcell_$cells.lib]
+  set files [list $cell_lib_dir/sg13g2_stdcell_$cells.lib]
   foreach master $macro_masters {
     lappend files $kit_dir/sg13g2_sram/lib/${master}_$srams.lib
   }

@@ -17,8 +17,11 @@ check-reset-x: check-reset-x-netlist
 check-reset-x-rtl:
 	scripts/check_reset_x.sh rtl
 
+# RESET_X_BUILD and SCAN_BUILD give each layout's check a folder of its own,
+# since make signoff runs the checks of two layouts side by side.
+RESET_X_BUILD ?= build/checks/reset_x
 check-reset-x-netlist:
-	scripts/check_reset_x.sh $(NETLIST)
+	scripts/check_reset_x.sh $(NETLIST) $(RESET_X_BUILD)
 
 # RTL at the other accepted prototype lengths
 check-taps: check-taps16 check-taps24
@@ -111,5 +114,6 @@ SCAN_NETLIST ?= build/flow/final.v
 SCAN_CHAINS ?= build/flow/scan_chains.tsv
 
 .PHONY: check-scan
+SCAN_BUILD ?= build/checks/scan_shift
 check-scan:
-	$(CHECKS_PYTHON) scripts/check_scan_shift.py $(SCAN_NETLIST) $(SCAN_CHAINS) --build build/checks/scan_shift
+	$(CHECKS_PYTHON) scripts/check_scan_shift.py $(SCAN_NETLIST) $(SCAN_CHAINS) --build $(SCAN_BUILD)

@@ -21,7 +21,7 @@ set_thread_count $threads
 # The kit's SRAM views make the read data pins register outputs, so the
 # timer drops their workload activity, and the read data nets and the
 # buffers and registers behind them are counted without switching.
-read_liberty $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $cell_lib(typ)
 foreach master $macro_masters {
   read_liberty $kit_dir/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
 }
