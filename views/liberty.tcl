@@ -63,6 +63,17 @@ regsub {\n  nom_voltage +: [0-9.]+;\n} $text "&$maps" text
 set title [dict get {func "functional mode" shift "scan shift mode"} $mode]
 set out [open $::env(LIBERTY).tmp w]
 puts $out "/* $::env(TOP), $title, $corner: written by views/liberty.tcl with write_timing_model from the final layout */"
+# A model timed with another standard-cell Liberty than the platform's (the
+# kit's own revision, for release 1.4) names it and its revision on a second
+# line; the models of releases 1.2 and 1.3 stay as they were.
+if {$cell_lib_dir ne "$platform_dir/lib"} {
+  if {![regexp {revision : "\$Revision: ([^ ]+) \$"} [read [set lib [open $cell_lib($role)]]] -> revision]} {
+    error "liberty: no revision in $cell_lib($role)"
+  }
+  close $lib
+  set folder [string map [list $::env(PDK_ROOT)/ {$PDK_ROOT/} $::env(FLOW_HOME)/ {$FLOW_HOME/}] [file dirname $cell_lib($role)]]
+  puts $out "/* standard cells timed with [file tail $cell_lib($role)] of $folder, revision $revision */"
+}
 puts -nonewline $out $text
 close $out
 file rename -force $::env(LIBERTY).tmp $::env(LIBERTY)

@@ -339,3 +339,163 @@ proc stop_on_miss {setup hold slew capacitance where} {
       $slew slew and $capacitance capacitance violations), see $where"
   }
 }
+
+# Design repair in a session that has edited a routed database: it builds
+# each net's tree from the global router's routes, and on one net of the
+# start (net7860) those routes reached 1 of 7 pins after two rounds of
+# edits (run k01-a/r, RSZ-0074), which stopped the stage. Where that
+# happens the design repair is left out of the round and the summary says
+# so; a slew or load violation left stops the routing stage at its last
+# check. Returns 1 if the repair ran.
+proc repair_design_guarded {summary} {
+  global kit_slew_margin kit_cap_margin
+  if {[catch {repair_design -slew_margin $kit_slew_margin -cap_margin $kit_cap_margin} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    puts $summary "design repair stopped on a net's global route ($message) and is left out of this round"
+    return 0
+  }
+  return 1
+}
+
+# The detailed router keeps the wires that are there, so only the nets
+# without wires are routed, along the guides that the caller made.
+proc route_unrouted {label} {
+  global block reports summary route_iterations diode_master fill_cells
+  set start [clock seconds]
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  set route_args [list -output_drc $reports/${label}_drc.rpt -droute_end_iter $route_iterations -verbose 1]
+  filler_placement $fill_cells
+  detailed_route {*}$route_args
+  set round 0
+  while {[check_antennas -report_file $reports/${label}_antennas.rpt] && $round < 2} {
+    incr round
+    remove_fillers
+    repair_antennas $diode_master -iterations 1
+    filler_placement $fill_cells
+    detailed_route {*}$route_args
+  }
+  global_connect
+  check_placement -verbose -report_file_name $reports/${label}_check_placement.rpt
+  set violations [route_violations $reports/${label}_drc.rpt]
+  set antennas [check_antennas -report_file $reports/${label}_antennas.rpt]
+  puts $summary "$label: $unrouted nets routed, [expr {[clock seconds] - $start}] s, antenna rounds $round,\
+    router violations $violations, antenna violations $antennas"
+  if {$violations || $antennas} {
+    close $summary
+    write_db $::build/${label}_failed.odb
+    error "$label: $violations routing and $antennas antenna violations, see $reports/${label}_drc.rpt"
+  }
+}
+
+
+proc read_parasitics {stage} {
+  set spefs [signoff_parasitics $stage]
+  dict for {corner spef} $spefs {
+    read_spef -corner $corner $spef
+  }
+  return $spefs
+}
+
+# the routing stages' session: a written stage with the kit's Liberty, the
+# router's layers, and the extracted parasitics ahead of and after the
+# constraints (the SDC's port budgets ask for clock arrivals on extracted
+# wires); returns the SPEF of each corner
+proc open_routed_stage {stage} {
+  global min_signal_layer max_signal_layer layer_adjustments
+  read_stage $stage
+  set ::clock_tree_built 1
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set spefs [read_parasitics $stage]
+  setup_timing
+  dict for {corner spef} $spefs {
+    read_spef -corner $corner $spef
+  }
+  return $spefs
+}
+
+# sign-off's view and the repair session's in the summary; returns 1 where
+# an endpoint lies under the margins less a tolerance (the repair's own
+# view and sign-off's differ by a few picoseconds, and run k01-a/r spent
+# two rounds on hold endpoints at 0.0799 ns), or a slew or load limit is
+# broken. The work list itself keeps the full margins. Sign-off judges
+# fanout, which the ECO's buffers keep within the flow's limit.
+set round_tolerance 0.005
+proc under_margins {stage spefs} {
+  global summary work_setup_margin work_hold_margin reports round_tolerance
+  write_slack_summary $summary
+  lassign [write_signoff_summary $summary $stage $spefs] setup hold
+  puts $summary "slew violations [sta::max_slew_violation_count], capacitance violations\
+    [sta::max_capacitance_violation_count]"
+  fit_loop_summary $summary $stage
+  set work [write_work_list $stage $reports/work_list_$stage.tsv]
+  puts $summary "endpoints under the margins: $work"
+  set worse [expr {$setup < $work_setup_margin - $round_tolerance || $hold < $work_hold_margin - $round_tolerance}]
+  return [expr {$worse || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
+}
+
+# Each cell whose output breaks a slew or capacitance limit is sized up: a
+# cell that the placement stage sized down gets its start master back, any
+# other the next drive of its kind. The swaps come after the round's
+# repairs, since a setup repair after such a swap crashed (run k01-e).
+# Returns the count.
+proc size_up_overloaded {file} {
+  global build reports
+  set start_masters {}
+  set channel [open $reports/place_changes.tsv]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    lassign [split $line \t] kind name old_master new_master
+    if {[string match *resized* $kind]} {
+      dict set start_masters $name $old_master
+    }
+  }
+  close $channel
+  set db [ord::get_db]
+  report_check_types -max_capacitance -max_slew -violators > $file
+  set channel [open $file]
+  set cells {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      foreach form [list $name [string map {[ \\[ ] \\]} $name]] {
+        if {[[ord::get_db_block] findInst $form] ne "NULL"} {
+          dict set cells $form 1
+        }
+      }
+    }
+  }
+  close $channel
+  set count 0
+  foreach name [dict keys $cells] {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[$inst getMaster] getName]
+    set bigger ""
+    if {[dict exists $start_masters $name] && [dict get $start_masters $name] ne $master} {
+      set bigger [dict get $start_masters $name]
+    } elseif {[regexp {^(.*_)(\d+)$} $master -> base drive]} {
+      foreach size {2 4 8 16} {
+        if {$size > $drive && [$db findMaster $base$size] ne "NULL"} {
+          set bigger $base$size
+          break
+        }
+      }
+    }
+    if {$bigger eq ""} {
+      continue
+    }
+    $inst swapMaster [$db findMaster $bigger]
+    incr count
+  }
+  return $count
+}

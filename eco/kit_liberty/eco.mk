@@ -43,7 +43,7 @@ $(KIT_FLOW)/place.odb: $(KIT_FLOW)/place.hash
 	$(call kit_run,place,openroad -exit -no_init $(KIT_DIR)/place.tcl)
 
 $(KIT_FLOW)/route.hash: $(KIT_FLOW)/place.odb FORCE
-	$(call eco_hash,$< $(KIT_DIR)/route.tcl $(KIT_SCRIPTS))
+	$(call eco_hash,$< $(KIT_DIR)/route.tcl $(KIT_DIR)/round.tcl $(KIT_DIR)/finish.tcl $(KIT_SCRIPTS))
 
 $(KIT_FLOW)/final.odb: $(KIT_FLOW)/route.hash
 	$(call kit_run,route,openroad -exit -no_init $(KIT_DIR)/route.tcl)
