@@ -19,6 +19,26 @@ aoa,setup_slack_ns,0.11052
 aoa,synth_cells,36806
 aoa,timed_endpoints,26132
 aoa,wire_length_um,2.52142e+06
+aoa_kit_liberty,band_steps_per_sample,152
+aoa_kit_liberty,bench_band_steps,8512
+aoa_kit_liberty,bench_band_steps_per_pending_cycle,1
+aoa_kit_liberty,bench_cycles,11621
+aoa_kit_liberty,bench_fit_pending_cycles,8512
+aoa_kit_liberty,bench_fit_stall_cycles,0
+aoa_kit_liberty,bench_samples,56
+aoa_kit_liberty,cell_area_um2,811904
+aoa_kit_liberty,core_area_um2,2.28068e+06
+aoa_kit_liberty,die_area_um2,2.3479e+06
+aoa_kit_liberty,excepted_endpoints,1800
+aoa_kit_liberty,exceptions,14
+aoa_kit_liberty,hold_slack_ns,0.08091
+aoa_kit_liberty,max_delays_ns,7.27
+aoa_kit_liberty,period_ns,7.27
+aoa_kit_liberty,power_mw,79.7218
+aoa_kit_liberty,setup_slack_ns,0.040584
+aoa_kit_liberty,synth_cells,36992
+aoa_kit_liberty,timed_endpoints,26382
+aoa_kit_liberty,wire_length_um,2.57369e+06
 aoa_stave_enable,band_steps_per_sample,152
 aoa_stave_enable,bench_band_steps,8512
 aoa_stave_enable,bench_band_steps_per_pending_cycle,1
