@@ -268,8 +268,8 @@ L-2       Judged before routing on the negative        high      The routing sta
                                                                  remains
 L-3       Clock-side fixes (delay cells on leaves)     high      Data side only: the repairs edit no clock   ``make measure-layout`` on the new
           break skew and hold, and cannot help the               net; the fit loop gets sizes and buffers    layout (skew, SRAM leads), hold at the
-          fit loop, which launches and captures on its           on its own paths                            fast corner, the fit-loop report before
-          own registers                                                                                      and after
+          fit loop, which launches and captures on               on its own paths                            fast corner, the fit-loop report before
+          its own registers                                                                                  and after
 L-4       Power under the upper capacitance ends:      medium    Cells with setup slack are sized down       Power in the before run and the goals of
           the timer counts them in power too, and the            before any cell is added, and the hold      the final sign-off
           goal of 80 mW has 1.22 mW of margin at                 cells' cost is judged at placement
@@ -278,3 +278,22 @@ L-5       A run meant to fail inside ``make            medium    The before run 
           signoff`` makes every release run exit                 outside ``make signoff``, and its figures   and ``make signoff`` exiting 0 on a pass
           non-zero and hides a real failure                      go to the run record
 ========  ===========================================  ========  ==========================================  ==========================================
+
+Outcome on run k01-f, the layout of release 1.4: sign-off's own timing
+and power scripts of the ECO's configuration read the kit's files of
+revision 0.1.4 (``sta.tcl`` and ``power.tcl`` in its output folder), the
+ECO's stage logs name the same folder, and ``make kit-faults`` shows the
+placement stage refusing the platform's (L-1); whether releases 1.2 and
+1.3 still rebuild bit for bit with the settings' override is left to the
+clean-checkout run, which has not run to its end (run r14-a). The routed
+stage found what placement could not: after routing, setup missed by
+0.132 ns on two fanout trees that the power recovery had sized down, and
+two load limits broke; the rounds repaired both, and the stage ends with
+its own stop on a miss, which ``make kit-faults`` shows failing (L-2).
+No clock cell changed; ``make measure-layout`` passes (clk_dsp skew 0.226
+ns, SRAM leads 0.918 to 1.089 ns), fast-corner hold is +0.081 ns, and the
+fit loop went from -0.054 ns before to +0.125 ns after (L-3). Power was
+80.04 mW in the before run, over the goal, and 79.72 mW with the goals
+passing in the final sign-off (L-4). The before run is run k00-s in the run
+record only, outside ``make signoff`` (L-5); ``make signoff`` exiting 0 on
+a pass is not yet shown, for the same reason as L-1.

@@ -105,8 +105,10 @@ shift   fast    hold   +0.071          +0.037     ``u_angle_store.u_state1.u_sra
 The platform's column equals sign-off's figures. Under the kit's revision
 the functional mode misses setup at the slow corner by 0.119 ns (TNS
 -0.660 ns) on the cross lane's product path, and every other check holds. A
-top that times the block flat with the kit's files sees those misses, so it
-should read the platform's files for this block, as the models do.
+top that times release 1.2 or 1.3 flat with the kit's files sees those
+misses, so it should read the platform's files for those releases, as their
+models do. Release 1.4 is signed off and modelled with the kit's revision
+(Release 1.4 below).
 
 Placing the block
 -----------------
@@ -371,6 +373,50 @@ Pin                 ANTENNAGATEAREA (um2)       ANTENNADIFFAREA (um2)
 ``cfg_wdata[14]``   0.2132 (Metal4)             2.0154 (Metal4)
 ``cfg_wdata[15]``   0.2132 (Metal2)             none
 ==================  ==========================  ==========================
+
+Release 1.4 (kit Liberty)
+-------------------------
+
+Release 1.4 is release 1.3 signed off under the kit's own standard-cell
+Liberty, revision 0.1.4, as a timing ECO on release 1.3's layout: cells are
+resized, buffers and delay cells added, and the changed nets routed again;
+no register, port, pin or clock cell changes. For the top this means the
+following:
+
+* No port changes. The outline and the pins are those of releases 1.2 and
+  1.3.
+* The Liberty models and SDC views of ``handoff_kit_liberty/`` are timed
+  with the kit's standard cells of revision 0.1.4; each model's second line
+  names the file and revision. A top that times the block with the kit's
+  current files reads these views, and one that still reads the platform's
+  revision 0.1.3 reads release 1.3's.
+* ``handoff/`` stays release 1.2's and ``handoff_stave_enable/`` release
+  1.3's.
+
+On the final layout of release 1.4 (run k01-f), with sign-off's SPEF and
+the same constraints (``make kit-eco-views``, ``kit-timing``), the kit's
+column is sign-off's figure and the platform's shows what a top that
+still reads revision 0.1.3 would see:
+
+======  ======  =====  ==============  =========  ==========================================
+Mode    Corner  Check  Platform (ns)   Kit (ns)   Worst endpoint with the kit's Liberty
+======  ======  =====  ==============  =========  ==========================================
+func    slow    setup  +0.173          +0.041     ``u_filter_bank.u_dft.band_sum[5][20]_reg/D``
+func    slow    hold   +0.269          +0.219     ``u_fit_loop.out_valid_reg/D``
+func    fast    setup  +2.510          +2.478     ``u_bus_pipe.u_cg_first.u_cell/GATE``
+func    fast    hold   +0.098          +0.081     ``u_cross_lane.sum_tag[5]_reg/SCD``
+shift   slow    setup  +4.706          +4.689     ``u_cfg_regs.u_sync_status.sync_first[0]_reg/D``
+shift   slow    hold   +0.269          +0.219     ``u_fit_loop.out_valid_reg/D``
+shift   fast    setup  +6.369          +6.362     ``u_cfg_regs.u_sync_status.sync_first[0]_reg/D``
+shift   fast    hold   +0.098          +0.081     ``u_cross_lane.sum_tag[5]_reg/SCD``
+======  ======  =====  ==============  =========  ==========================================
+
+Release 1.4 passes under both revisions. Power on the workload is 79.72 mW
+at the typical corner of 0.1.4, 11.44 mW of it in the clock network; the
+clk_dsp tree reaches the registers at 3.228 to 3.454 ns at the slow corner
+(mean 3.315 ns, skew 0.226 ns; release 1.3 timed with revision 0.1.3:
+3.210 to 3.398 ns, mean 3.298 ns). The figures at the
+end of this document stay release 1.2's.
 
 Figures
 -------

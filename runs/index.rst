@@ -72,6 +72,15 @@ r13-a/s    8      sign-off    +0.111       0          +0.071     0         0    
 r13-a/x    8      ECO         +0.111       0          +0.071     0         0          45,385    812,539     `eco-stave-enable`_
 r13-a/xs   8      sign-off    +0.111       0          +0.071     0         0          45,385    812,539     `eco-stave-enable`_
 r13-a/xr   8      release     +0.111       0          +0.071     0         0          45,385    812,539     `eco-stave-enable`_
+k00-s      8      sign-off    -0.123       -0.753     +0.036     \-        \-         45,385    812,539     `eco-kit-liberty`_
+k01-a      8      placement   +0.074       0          +0.080     \-        \-         \-        \-          `eco-kit-liberty`_
+k01-a/r    8      ECO         +0.056       0          +0.080     \-        0          \-        \-          `eco-kit-liberty`_
+k01-b      8      placement   +0.037       0          +0.080     \-        \-         \-        \-          `eco-kit-liberty`_
+k01-c      8      placement   \-           \-         \-         \-        \-         \-        \-          `eco-kit-liberty`_
+k01-d      8      placement   \-           \-         \-         \-        \-         \-        \-          `eco-kit-liberty`_
+k01-e      8      placement   \-           \-         \-         \-        \-         \-        \-          `eco-kit-liberty`_
+k01-f      8      ECO         +0.041       0          +0.081     \-        0          45,668    811,904     `eco-kit-liberty`_
+k01-f/s    8      sign-off    +0.041       0          +0.081     \-        0          45,668    811,904     `eco-kit-liberty`_
 =========  =====  ==========  ===========  =========  =========  ========  =========  ========  ==========  ======================================
 
 The flow's timing of run r08-d against sign-off's, endpoint by endpoint, is
@@ -94,6 +103,17 @@ on fanout, and e01-f's sign-off was stopped on a port-buffer miss. Run
 r13-a rebuilt release 1.2 in a clean clone (bit-identical to r12-b; rows
 r13-a/e and /s) and then the ECO, bit-identical to e01-g (rows r13-a/x, its
 sign-off /xs and the release run /xr, `eco-stave-enable`_).
+
+The k runs are the kit-Liberty timing ECO (release 1.4) on release 1.3's
+final database (run e01-g's build), timed with the kit's standard-cell
+Liberty of revision 0.1.4. k00-s is sign-off of release 1.3's layout under
+0.1.4 with timing, electrical, power and goals only (meant to fail: setup
+and the power goal). k01-a to k01-f are placement-stage trials; k01-a/r
+routed k01-a's placement in a development copy of the routing stage, which
+stopped in its third round; k01-c to k01-e stopped in the placement stage
+(`eco-kit-liberty`_). k01-f's rows are its routed stage and its sign-off.
+
+.. _eco-kit-liberty: eco-kit-liberty.rst
 
 .. _eco-stave-enable: eco-stave-enable.rst
 .. _place-corridor: place-corridor.rst

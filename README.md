@@ -14,6 +14,87 @@ The specification is in `doc/` (`specification.rst`, `interface.rst`,
 `floorplan.rst`, `design_review.rst`, `integration.rst`), the run records in
 `runs/` (`runs/index.rst` lists every run).
 
+## Release 1.4 (kit Liberty)
+
+Release 1.4 is not released yet: its layout is signed off (run k01-f,
+**SIGNOFF PASS** for level `aoa_kit_liberty`), but the one uninterrupted
+`make signoff` from a clean checkout that builds and signs off releases
+1.2, 1.3 and 1.4, and the release run on its build, have not been run
+(open points below). Release 1.3 stays the signed-off design until then.
+
+Release 1.4 signs release 1.3 off under the kit's own standard-cell Liberty,
+revision 0.1.4, in place of the flow platform's revision 0.1.3 that
+releases 1.0 to 1.3 were signed off with. The kit's files give every input
+pin a capacitance range, whose upper end the timer takes for late arrivals
+and for power: on release 1.3's layout they cost 0.234 ns of setup (the
+cross lane missed by 0.123 ns and the fit loop by 0.054 ns), 0.035 ns of
+hold at the fast corner and 1.26 mW of power (80.04 mW, over the 80 mW
+goal; run k00-s, `make kit-before`). The change is a timing ECO on release
+1.3's layout (`eco/kit_liberty/`, `runs/eco-kit-liberty.rst`): no RTL,
+test, register, port, pin or clock cell changes; cells are resized,
+buffers and delay cells added on the data side, and the changed nets
+routed again.
+
+What changed from release 1.3:
+
+* `flow/settings.tcl` takes the standard-cell Liberty folder from
+  `STDCELL_LIB_DIR` where that is set; every kit_liberty target sets it to
+  the kit's folder, and the targets of releases 1.2 and 1.3 leave it unset.
+  `views/liberty.tcl` names a non-platform Liberty and its revision on the
+  model's second line; the models of releases 1.2 and 1.3 are unchanged.
+* `make kit-eco` on a built release 1.3: `eco/kit_liberty/place.tcl`
+  (sign-off's view of the start and the work list; design, setup, power
+  recovery, hold repair; start cells held in place), `route.tcl` with
+  `round.tcl` and `finish.tcl` (incremental routing, up to three rounds of
+  extraction, sign-off's timing and repair, each in a session of its own,
+  the split-net check, the final database, and a stop on any miss).
+* Sign-off: `signoff/aoa_kit_liberty.toml`, with the same limits, the three
+  corners named as the kit's files with the kit's revision 0.1.4 as their
+  `lib`, `[frozen]` keeping logic, ports, pins, pin order and outline, the
+  goals power_mw at most 80 and clock_power_mw at most 13.8, and its
+  hand-off views in `handoff_kit_liberty/`.
+* `make signoff` builds and signs off releases 1.2, 1.3 and 1.4 in turn,
+  each level's views, sign-off and own checks beside the next ECO's flow.
+  `make kit-before` runs the before sign-off, which is meant to fail and is
+  no part of `make signoff`.
+
+`signoff run signoff/aoa_kit_liberty.toml --record` on run k01-f's build
+(the ECO's stages on release 1.3's build of run e01-g, its views from
+`make kit-eco-views`, commit f23ce03) gave **SIGNOFF PASS** (31 checks passed, among them lock, rebuilt 11 of 11, frozen, equiv, slack, electrical, power and the goals; its record written to `runs/signoff.csv`),
+and the project's own checks passed on the new layout under 0.1.4: scan
+shift through all eight chains, nothing on TopMetal2, `make measure-layout`,
+the four-state reset simulation on sign-off's final netlist and `make
+kit-faults` (`runs/eco-kit-liberty.rst`).
+
+Figures of release 1.4 (run k01-f) against its targets, at the slow corner
+of revision 0.1.4 with 5% OCV unless named:
+
+| Target | Specification | Measured | State |
+|---|---|---|---|
+| Logic, ports, pins, pin order, outline | release 1.3's | kept (frozen check): 197 cells added (191 hold delay cells, 6 buffers), none removed, 1,217 resized, 13 resized cells moved, 4,576 nets routed again | met |
+| Power, workload, typical corner of 0.1.4 | at most 80 mW | 79.72 mW (release 1.3 under 0.1.4: 80.04) | met |
+| Clock network power | at most 13.8 mW | 11.44 mW | met |
+| Setup, every mode and corner | slack >= 0 | +0.041 ns func, +4.689 ns shift; +2.478 and +6.362 ns at the fast corner (before: -0.123 ns, TNS -0.753 ns) | met |
+| Hold, every mode and corner | slack >= 0 | +0.081 ns at the fast corner, +0.219 ns at the slow one (before: +0.036 ns) | met |
+| Fit loop, plain one-period check | slack >= 0 | +0.125 ns (before: -0.054 ns; +0.317 ns under 0.1.3 on the new layout), 72 of 72 plain one-period checks | met |
+| clk_dsp skew (`make measure-layout`) | at most 0.25 ns | 0.226 ns (release 1.3: 0.188), 0.085 ns at the fast corner | met |
+| SRAM clock lead | 1.00 +- 0.15 ns | 0.918 to 1.089 ns | met |
+| Scan | release 1.3's chains | unchanged, 7 x 820 to 822 and 284; shift simulation passes | met |
+| Slew, capacitance (upper ends), fanout, port buffers | limits | no violation | met |
+| Equivalence with release 1.3's synthesis, RTL match | registers pair | pass | met |
+| Bench, gate simulation, coverage, mutants | as release 1.3 | pass | met |
+| DRC, LVS, antennas, IR drop | clean, 3% | pass, 0.11% | met |
+| One uninterrupted `make signoff` of releases 1.2, 1.3 and 1.4 from a clean checkout; `--release` on its build | pass | not run to its end (run r14-a stopped with the session) | open |
+
+The verdicts: release 1.2 (`aoa`, runs r12-b and r13-a) and release 1.3
+(`aoa_stave_enable`, runs e01-g and r13-a) stay signed off; release 1.4 (`aoa_kit_liberty`)
+has SIGNOFF PASS on run k01-f, with its release run and the clean-checkout
+run open. The hand-off views of release 1.4 are in `handoff_kit_liberty/`,
+timed and modelled with the kit's revision 0.1.4; `doc/integration.rst`
+(Release 1.4) says what changes for the top.
+
+![Routed layout of release 1.4, run k01-f, with the cells that the kit-Liberty ECO added, resized or moved ringed](runs/eco-kit-liberty.png)
+
 ## Release 1.3 (stave enable)
 
 Release 1.3 is commit 12b1204. It adds `STAVE_ENABLE`
@@ -197,6 +278,41 @@ could recover, and the flip-flops' own 42.9 mW are now 54.5% of the total.
 
 ## Closed and open
 
+Closed in release 1.4's layout (run k01-f): sign-off under the kit's own
+standard-cell Liberty, revision 0.1.4, with every locked limit and the
+power goals met by a timing ECO on release 1.3's layout.
+
+Open points and known weaknesses of release 1.4:
+
+* The one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a clean
+  checkout, which builds and signs off releases 1.2, 1.3 and 1.4 with the
+  own checks on all three layouts, has not been run to its end, and
+  `signoff run signoff/aoa_kit_liberty.toml --release` has not been run.
+  Run r14-a (a clean clone at commit ba80725, which lacks release 1.4's
+  committed views, so its last sign-off could not pass `rebuilt`) was
+  started for the evidence on releases 1.2 and 1.3 and was still running at
+  this commit. The
+  whole run takes about four hours: release 1.2's flow 95 minutes, release
+  1.3's ECO 30, release 1.4's ECO 80 (its routing stage 67), views and the
+  last sign-off about 40. So release 1.3 stays the signed-off design, and
+  its open point on run r13-a stays open too.
+* Release 1.4's layout was built by running the ECO's stage scripts with
+  `make kit-eco`'s environment on run e01-g's build, not by `make kit-eco`
+  itself; the sign-off, views and own checks ran on that build.
+* The power recovery sized down 1,221 cells, mostly buffers, so 3,967 nets
+  were routed again, and the routed wires then broke setup on two fanout
+  trees (-0.132 ns) until the rounds repaired them. Two endpoints end under
+  the flow's 0.05 ns margin (+0.041 and +0.045 ns).
+* 13 resized cells moved, two flops of the cross lane by 63 and 68 um; the
+  placement stage does not refuse a larger size that does not fit at the
+  cell's origin.
+* clk_dsp skew grew from 0.188 to 0.226 ns (limit 0.25 ns) on registers
+  whose clock cells did not change; the cause was not traced.
+* A design repair in a session that has already edited the routed
+  database stopped on the global route of one untouched net (RSZ-0074), so
+  each routing round runs in a session of its own; the cause in the tool
+  was not traced.
+
 Closed in release 1.3: the stave enable, signed off as a functional ECO on
 release 1.2's layout with no start cell moved, and release 1.2 rebuilt and
 signed off unchanged in the same run.
@@ -326,7 +442,8 @@ checks with mutants, the flow through placement, `signoff run --early` on the
 placed database and the floorplan check, and for the stave-enable ECO the
 patched model's self-checks, `signoff` on the ECO configuration's lock,
 design, bench, coverage and mutants on the patched copy, and the released
-bench on the patched RTL. CI can't build the ECO's start database (release
+bench on the patched RTL, and for the kit-Liberty ECO `make kit-lock` and
+`make kit-faults`. CI can't build the ECO's start database (release
 1.2's final layout takes about 90 minutes), so the ECO's own flow runs only
 in `make signoff`. `make signoff` builds everything
 from a clean checkout to GDS (synthesis, floorplan, power grid, placement,
@@ -346,6 +463,23 @@ deliberate fault. Other targets: `make model`, `make cases` (regenerates
 `tests/cases/` from the model), `make formal`, `make bench`, `make place`,
 `make early`, `make check-floorplan`, `make gds`, `make checks`.
 
+The kit-Liberty timing ECO (release 1.4) has no source change: design,
+bench and synthesis are release 1.3's patched copy. `make kit-eco` runs it
+on a built release 1.3 (`build/eco/stave_enable/flow`) with
+`STDCELL_LIB_DIR` set to the kit's standard-cell Liberty folder: the
+placement stage (`eco/kit_liberty/place.tcl`), the routing stage
+(`route.tcl`, `round.tcl`, `finish.tcl`), the GDS, release 1.3's scan
+chains and a picture with the changed cells marked. `make kit-eco-views`
+builds its views into `build/eco/kit_liberty/views`, `make kit-eco-handoff
+RUN=NAME` copies the committed set into `handoff_kit_liberty/`, `make
+kit-eco-reports` times the fit loop and the accept register as sign-off
+does, `make kit-eco-checks` runs the own checks on its layout, and `make
+kit-before` signs release 1.3's layout off under the kit's Liberty with
+timing, electrical, power and goals only (meant to fail; not part of `make
+signoff`). `make kit-faults` shows the ECO's own checks rejecting a bad
+input, and `make kit-lock` runs `--only lock` on its configuration (both in
+CI).
+
 The stave-enable ECO (release 1.3) keeps release 1.2's RTL and scripts as
 they are: its RTL and test changes are patches in `eco/stave_enable/`, which
 `make eco-src` applies to a copy in `build/eco/stave_enable/src`. `make eco`
@@ -359,8 +493,11 @@ marked. `make eco-views` builds its hand-off views into
 `build/eco/stave_enable/views`, `make eco-handoff RUN=NAME` copies the
 committed set into `handoff_stave_enable/`, and `make eco-accept-report`
 times the new registers and the fit loop as sign-off does. `make signoff`
-runs all of this after release 1.2's sign-off and signs the ECO off with
-`signoff/aoa_stave_enable.toml`.
+runs all of this after release 1.2's flow and signs the ECO off with
+`signoff/aoa_stave_enable.toml`; it then runs the kit-Liberty ECO on
+release 1.3's layout and signs it off with `signoff/aoa_kit_liberty.toml`.
+Each level's views, sign-off and own checks run beside the next ECO's flow
+(two sign-off runs never overlap), each at the pinned thread count.
 
 Tools that the project needs: the `signoff` command (the project's sign-off:
 only SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, OpenSTA,
