@@ -477,7 +477,7 @@ does, `make kit-eco-checks` runs the own checks on its layout, and `make
 kit-before` signs release 1.3's layout off under the kit's Liberty with
 timing, electrical, power and goals only (meant to fail; not part of `make
 signoff`). `make kit-faults` shows the ECO's own checks rejecting a bad
-input, and `make kit-lock` runs `--only lock` on its configuration (both in
+input, and `make kit-lock` runs `--only lock,design` on its configuration (both in
 CI).
 
 The stave-enable ECO (release 1.3) keeps release 1.2's RTL and scripts as
