@@ -219,7 +219,10 @@ Sign-off of release 1.4 (run k01-f/s)
 (final database, GDS, the views of ``make kit-eco-views``) at commit
 f23ce03, -j 8: **SIGNOFF PASS**, 31 checks passed (lock, rebuilt 11 of 11, frozen, equiv, rtl, gatesim 24 of 24, mutants, coverage, slack 42 of 42, electrical, power, goals 6 of 6, drc, lvs among them), levels and faults not applicable, and the record written to ``runs/signoff.csv`` (20 figures; a first sign-off of a level compares none). A run before it without
 ``--record`` gave the same figures and failed only on ``record`` (no row
-for the level yet).
+for the level yet). ``signoff run signoff/aoa_kit_liberty.toml --release``
+on the same build from the project's folder at commit 138c23a (run
+k01-f/r, -j 4): **SIGNOFF PASS**, 32 checks, lock, rebuilt 11 of 11 and
+record 22 of 22 included, levels and faults not applicable.
 
 ======  ======  =====  ================  ==============  ==============
 Mode    Corner  Check  Release 1.3 at    Release 1.3 at  Release 1.4 at
@@ -324,7 +327,7 @@ Open points
   r14-a (a clean clone at commit ba80725, before the hand-off views of
   release 1.4 were committed) was started for the evidence of releases 1.2
   and 1.3 and was still running at this commit. ``signoff run --release``
-  of release 1.4 has not been run on a clean build. Release 1.3 stays the
+  of release 1.4 has run on run k01-f's build only (k01-f/r). Release 1.3 stays the
   signed-off design.
 * Two setup endpoints end under the flow's 0.05 ns margin (+0.041 and
   +0.045 ns on the ``rho_odd[5]`` tree), with positive slack.

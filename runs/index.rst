@@ -81,6 +81,7 @@ k01-d      8      placement   \-           \-         \-         \-        \-   
 k01-e      8      placement   \-           \-         \-         \-        \-         \-        \-          `eco-kit-liberty`_
 k01-f      8      ECO         +0.041       0          +0.081     \-        0          45,668    811,904     `eco-kit-liberty`_
 k01-f/s    8      sign-off    +0.041       0          +0.081     \-        0          45,668    811,904     `eco-kit-liberty`_
+k01-f/r    8      release     +0.041       0          +0.081     \-        0          45,668    811,904     `eco-kit-liberty`_
 =========  =====  ==========  ===========  =========  =========  ========  =========  ========  ==========  ======================================
 
 The flow's timing of run r08-d against sign-off's, endpoint by endpoint, is
@@ -111,7 +112,7 @@ Liberty of revision 0.1.4. k00-s is sign-off of release 1.3's layout under
 and the power goal). k01-a to k01-f are placement-stage trials; k01-a/r
 routed k01-a's placement in a development copy of the routing stage, which
 stopped in its third round; k01-c to k01-e stopped in the placement stage
-(`eco-kit-liberty`_). k01-f's rows are its routed stage and its sign-off.
+(`eco-kit-liberty`_). k01-f's rows are its routed stage, its sign-off and the release run on its build.
 
 .. _eco-kit-liberty: eco-kit-liberty.rst
 

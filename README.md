@@ -61,7 +61,11 @@ What changed from release 1.3:
 `signoff run signoff/aoa_kit_liberty.toml --record` on run k01-f's build
 (the ECO's stages on release 1.3's build of run e01-g, its views from
 `make kit-eco-views`, commit f23ce03) gave **SIGNOFF PASS** (31 checks passed, among them lock, rebuilt 11 of 11, frozen, equiv, slack, electrical, power and the goals; its record written to `runs/signoff.csv`),
-and the project's own checks passed on the new layout under 0.1.4: scan
+and `signoff run signoff/aoa_kit_liberty.toml --release` on the same
+build, from the project's folder at commit 138c23a, gave **SIGNOFF PASS**
+with 32 checks (lock, rebuilt 11 of 11 and record 22 of 22 included;
+levels and faults not applicable). The project's own checks passed on the
+new layout under 0.1.4: scan
 shift through all eight chains, nothing on TopMetal2, `make measure-layout`,
 the four-state reset simulation on sign-off's final netlist and `make
 kit-faults` (`runs/eco-kit-liberty.rst`).
@@ -84,12 +88,13 @@ of revision 0.1.4 with 5% OCV unless named:
 | Equivalence with release 1.3's synthesis, RTL match | registers pair | pass | met |
 | Bench, gate simulation, coverage, mutants | as release 1.3 | pass | met |
 | DRC, LVS, antennas, IR drop | clean, 3% | pass, 0.11% | met |
-| One uninterrupted `make signoff` of releases 1.2, 1.3 and 1.4 from a clean checkout; `--release` on its build | pass | not run to its end (run r14-a stopped with the session) | open |
+| `--release` on the development build of run k01-f | pass | SIGNOFF PASS, 32 checks | met |
+| One uninterrupted `make signoff` of releases 1.2, 1.3 and 1.4 from a clean checkout; `--release` on its build | pass | not run to its end (run r14-a, see the open points) | open |
 
 The verdicts: release 1.2 (`aoa`, runs r12-b and r13-a) and release 1.3
 (`aoa_stave_enable`, runs e01-g and r13-a) stay signed off; release 1.4 (`aoa_kit_liberty`)
-has SIGNOFF PASS on run k01-f, with its release run and the clean-checkout
-run open. The hand-off views of release 1.4 are in `handoff_kit_liberty/`,
+has SIGNOFF PASS on run k01-f, its release run there included, with the
+clean-checkout run and the release run on its build open. The hand-off views of release 1.4 are in `handoff_kit_liberty/`,
 timed and modelled with the kit's revision 0.1.4; `doc/integration.rst`
 (Release 1.4) says what changes for the top.
 
@@ -287,7 +292,8 @@ Open points and known weaknesses of release 1.4:
 * The one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a clean
   checkout, which builds and signs off releases 1.2, 1.3 and 1.4 with the
   own checks on all three layouts, has not been run to its end, and
-  `signoff run signoff/aoa_kit_liberty.toml --release` has not been run.
+  `signoff run signoff/aoa_kit_liberty.toml --release` has run only on the
+  development build of run k01-f (SIGNOFF PASS).
   Run r14-a (a clean clone at commit ba80725, which lacks release 1.4's
   committed views, so its last sign-off could not pass `rebuilt`) was
   started for the evidence on releases 1.2 and 1.3 and was still running at
