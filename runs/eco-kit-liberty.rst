@@ -186,7 +186,10 @@ Routing of k01-f
 ----------------
 
 ``route.tcl`` with ``round.tcl`` and ``finish.tcl`` on k01-f's placement
-(run k01-f, 67 minutes at 4 threads). Sign-off's view of the flow (every
+(run k01-f, 67 minutes at 4 threads). k01-f's stage scripts are those of
+commit ba80725, run by hand with ``make kit-eco``'s environment; the GDS,
+scan chains and picture followed with the target's commands, and the views
+came from ``make kit-eco-views`` and ``make kit-eco-handoff RUN=k01-f``. Sign-off's view of the flow (every
 mode at both corners, extracted), the repair session's slew and load
 counts, and what each round changed:
 

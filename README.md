@@ -58,17 +58,22 @@ What changed from release 1.3:
   `make kit-before` runs the before sign-off, which is meant to fail and is
   no part of `make signoff`.
 
-`signoff run signoff/aoa_kit_liberty.toml --record` on run k01-f's build
-(the ECO's stages on release 1.3's build of run e01-g, its views from
-`make kit-eco-views`, commit f23ce03) gave **SIGNOFF PASS** (31 checks passed, among them lock, rebuilt 11 of 11, frozen, equiv, slack, electrical, power and the goals; its record written to `runs/signoff.csv`),
+Run k01-f ran the ECO's stage scripts of commit ba80725 by hand, with
+`make kit-eco`'s environment, on release 1.3's build of run e01-g, and its
+views came from `make kit-eco-views` (committed in f23ce03).
+`signoff run signoff/aoa_kit_liberty.toml --record` on that build gave
+**SIGNOFF PASS** (31 checks passed, among them lock, rebuilt 11 of 11,
+frozen, equiv, slack, electrical, power and the goals; its record written
+to `runs/signoff.csv`),
 and `signoff run signoff/aoa_kit_liberty.toml --release` on the same
 build, from the project's folder at commit 138c23a, gave **SIGNOFF PASS**
 with 32 checks (lock, rebuilt 11 of 11 and record 22 of 22 included;
-levels and faults not applicable). The project's own checks passed on the
-new layout under 0.1.4: scan
-shift through all eight chains, nothing on TopMetal2, `make measure-layout`,
-the four-state reset simulation on sign-off's final netlist and `make
-kit-faults` (`runs/eco-kit-liberty.rst`).
+levels and faults not applicable). The released bench passed on the final
+netlist (design, bench, gatesim 22 of 22), and the project's own checks
+passed on the new layout under 0.1.4: scan shift through all eight chains,
+nothing on TopMetal2, `make measure-layout`, the four-state reset
+simulation on sign-off's final netlist and `make kit-faults`
+(`runs/eco-kit-liberty.rst`).
 
 Figures of release 1.4 (run k01-f) against its targets, at the slow corner
 of revision 0.1.4 with 5% OCV unless named:
@@ -92,9 +97,10 @@ of revision 0.1.4 with 5% OCV unless named:
 | One uninterrupted `make signoff` of releases 1.2, 1.3 and 1.4 from a clean checkout; `--release` on its build | pass | not run to its end (run r14-a, see the open points) | open |
 
 The verdicts: release 1.2 (`aoa`, runs r12-b and r13-a) and release 1.3
-(`aoa_stave_enable`, runs e01-g and r13-a) stay signed off; release 1.4 (`aoa_kit_liberty`)
-has SIGNOFF PASS on run k01-f, its release run there included, with the
-clean-checkout run and the release run on its build open. The hand-off views of release 1.4 are in `handoff_kit_liberty/`,
+(`aoa_stave_enable`, runs e01-g and r13-a) stay signed off; release 1.4
+(`aoa_kit_liberty`) has SIGNOFF PASS on run k01-f, its release run there
+included, with the clean-checkout run and the release run on its build
+open. The hand-off views of release 1.4 are in `handoff_kit_liberty/`,
 timed and modelled with the kit's revision 0.1.4; `doc/integration.rst`
 (Release 1.4) says what changes for the top.
 
