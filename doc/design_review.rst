@@ -283,9 +283,10 @@ Outcome on run k01-f, the layout of release 1.4: sign-off's own timing
 and power scripts of the ECO's configuration read the kit's files of
 revision 0.1.4 (``sta.tcl`` and ``power.tcl`` in its output folder), the
 ECO's stage logs name the same folder, and ``make kit-faults`` shows the
-placement stage refusing the platform's (L-1); whether releases 1.2 and
-1.3 still rebuild bit for bit with the settings' override is left to the
-clean-checkout run, which has not run to its end (run r14-a). The routed
+placement stage refusing the platform's (L-1); in the clean-clone run
+r14-a, stopped before its end, releases 1.2 and 1.3 rebuilt bit for bit
+with the settings' override (final databases equal to runs r13-a and
+e01-g) and release 1.2 passed sign-off again. The routed
 stage found what placement could not: after routing, setup missed by
 0.132 ns on two fanout trees that the power recovery had sized down, and
 two load limits broke; the rounds repaired both, and the stage ends with
@@ -296,4 +297,4 @@ fit loop went from -0.054 ns before to +0.125 ns after (L-3). Power was
 80.04 mW in the before run, over the goal, and 79.72 mW with the goals
 passing in the final sign-off (L-4). The before run is run k00-s in the run
 record only, outside ``make signoff`` (L-5); ``make signoff`` exiting 0 on
-a pass is not yet shown, for the same reason as L-1.
+a pass is not yet shown: r14-a did not reach its end.

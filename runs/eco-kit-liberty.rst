@@ -326,12 +326,25 @@ Open points
 -----------
 
 * ``make signoff`` from a clean checkout, which would build and sign off
-  releases 1.2, 1.3 and 1.4 in one run, has not been run to its end: run
-  r14-a (a clean clone at commit ba80725, before the hand-off views of
-  release 1.4 were committed) was started for the evidence of releases 1.2
-  and 1.3 and was still running at this commit. ``signoff run --release``
-  of release 1.4 has run on run k01-f's build only (k01-f/r). Release 1.3 stays the
-  signed-off design.
+  releases 1.2, 1.3 and 1.4 in one run, has not been run to its end. Run
+  r14-a, a clean clone at commit ba80725 (before release 1.4's hand-off
+  views were committed, so its last sign-off could not have passed
+  ``rebuilt``), ran ``make signoff SIGNOFF_FLAGS=--record`` for the
+  evidence on releases 1.2 and 1.3 and was stopped by its process ids in
+  release 1.4's routing stage. Release 1.2's flow took 96 minutes and its
+  final database equals r13-a's (and so r12-b's); its sign-off gave
+  SIGNOFF PASS for ``aoa`` (29 checks; setup +0.111 ns, hold +0.071 ns,
+  78.70 mW, 11.15 mW) with the own checks passing. Release 1.3's ECO took
+  30 minutes and its final database and synthesis equal run e01-g's;
+  its sign-off gave SIGNOFF PASS for ``aoa_stave_enable`` (30 checks,
+  setup +0.111 ns, hold +0.071 ns, 78.78 mW; its released bench and own
+  checks had not ended when the run was stopped). ``make kit-eco``'s
+  placement stage wrote a database equal to k01-f's (4 minutes), and its
+  routing stage's first routing (``route.odb``) one equal to k01-f's. So
+  the settings' override leaves releases 1.2 and 1.3 unchanged, and the
+  placement stage repeats exactly through make. ``signoff run
+  --release`` of release 1.4 has run on run k01-f's build only (k01-f/r).
+  Release 1.3 stays the signed-off design.
 * Two setup endpoints end under the flow's 0.05 ns margin (+0.041 and
   +0.045 ns on the ``rho_odd[5]`` tree), with positive slack.
 * 13 resized cells moved, two flops by 63 and 68 um

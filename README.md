@@ -301,12 +301,20 @@ Open points and known weaknesses of release 1.4:
   `signoff run signoff/aoa_kit_liberty.toml --release` has run only on the
   development build of run k01-f (SIGNOFF PASS).
   Run r14-a (a clean clone at commit ba80725, which lacks release 1.4's
-  committed views, so its last sign-off could not pass `rebuilt`) was
-  started for the evidence on releases 1.2 and 1.3 and was still running at
-  this commit. The
-  whole run takes about four hours: release 1.2's flow 95 minutes, release
-  1.3's ECO 30, release 1.4's ECO 80 (its routing stage 67), views and the
-  last sign-off about 40. So release 1.3 stays the signed-off design, and
+  committed views, so its last sign-off could not pass `rebuilt`) ran
+  `make signoff SIGNOFF_FLAGS=--record` for the evidence on releases 1.2
+  and 1.3 and was stopped by the project's own process ids before this
+  commit, in release 1.4's routing stage: it rebuilt release 1.2
+  bit for bit (final database equal to r13-a's and so to r12-b's, 96
+  minutes) with SIGNOFF PASS for `aoa` (29 checks, figures unchanged) and
+  the own checks passing, rebuilt release 1.3 bit for bit (equal to
+  e01-g's) with SIGNOFF PASS for `aoa_stave_enable` (30 checks, figures
+  unchanged; its released bench and own checks had not ended), and `make
+  kit-eco`'s placement stage and first routing wrote databases equal to run
+  k01-f's. The whole run takes about four hours:
+  release 1.2's flow 96 minutes, release 1.3's ECO 30, release 1.4's ECO
+  about 75 (its routing stage 67), views and the last sign-off about 40.
+  So release 1.3 stays the signed-off design, and
   its open point on run r13-a stays open too.
 * Release 1.4's layout was built by running the ECO's stage scripts with
   `make kit-eco`'s environment on run e01-g's build, not by `make kit-eco`
