@@ -50,8 +50,9 @@ Stave link
 A stave sample transfers at a rising edge of ``clk_dsp`` where
 ``stave_valid`` and ``stave_ready`` are both high. ``stave_index``,
 ``stave_i`` and ``stave_q`` must be stable while ``stave_valid`` is high,
-and ``stave_valid`` must not drop before the transfer. ``stave_ready`` does
-not depend on ``stave_valid`` in the same cycle. It is low while
+and ``stave_valid`` must not drop before the transfer. A source may drop
+``stave_valid`` while ``rst_dsp_n`` is low. ``stave_ready`` does
+not depend on ``stave_valid`` in the same cycle. It is low only while
 ``clk_dsp`` logic is in reset, while the history is cleared after it, while
 the active table is invalid, and while the input buffer is full. After the
 release of ``rst_dsp_n`` it rises at rising edge ``5 x TAPS + 4`` of
@@ -66,8 +67,10 @@ Angle port
 A record transfers at a rising edge of ``clk_dsp`` where ``angle_valid`` and
 ``angle_ready`` are both high. Records leave in range order, baseline 0 to 18
 of each range sample, and ``angle_last`` marks baseline 18. While
-``angle_valid`` is high the record does not change. ``angle_valid`` is low
-while ``clk_dsp`` logic is in reset. ``angle_ready`` may stay low for any
+``angle_valid`` is high the record does not change, and ``angle_valid``
+stays high until the record transfers (a ``clk_dsp`` reset alone drops it).
+``angle_valid`` is low while ``clk_dsp`` logic is in reset. Records leave at
+most one every 5 cycles. ``angle_ready`` may stay low for any
 time. The store then fills with 26 range samples, the issue of baselines
 stops, the ring fills and ``stave_ready`` drops. No record is lost.
 
@@ -97,10 +100,12 @@ Register port
 The register port is a four-phase request/acknowledge on ``clk_cfg``. The
 host raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``
 and keeps them stable until ``cfg_ack`` rises. The block performs one access
-and raises ``cfg_ack`` one cycle after it samples ``cfg_req`` high, with
-``cfg_rdata`` valid for a read while ``cfg_ack`` is high. The host then drops
-``cfg_req``, and the block drops ``cfg_ack`` one cycle after it samples
-``cfg_req`` low. ``cfg_rdata`` is zero while ``cfg_ack`` is low. ``cfg_ack``
+at the ``clk_cfg`` edge that first samples ``cfg_req`` high and raises
+``cfg_ack`` at that edge, so the host sees it in the cycle after it raised the
+request, with ``cfg_rdata`` valid for a read while ``cfg_ack`` is high. The
+host then drops ``cfg_req``, and the block drops ``cfg_ack``, with
+``cfg_rdata`` going to zero, at the edge that first samples ``cfg_req`` low.
+``cfg_rdata`` is zero while ``cfg_ack`` is low. ``cfg_ack``
 is low while ``clk_cfg`` logic is in reset, and a request still high when
 the reset ends is served then.
 
@@ -131,7 +136,8 @@ snapshot unless one is busy. Both can start with one write. COMMIT_BUSY and
 SNAPSHOT_BUSY stay set until their transfer has ended, and also for a few
 cycles after a ``clk_cfg`` reset. TABLE_VALID, STAVE_ERROR and DSP_ACTIVE
 follow the ``clk_dsp`` side through synchronizers, about three ``clk_cfg``
-cycles late. DSP_ACTIVE is 0 while ``clk_dsp`` logic is in reset or clears
+cycles late. After a ``clk_cfg`` reset they read 0 while COMMIT_BUSY is
+still 1. DSP_ACTIVE is 0 while ``clk_dsp`` logic is in reset or clears
 the history. BAND_STEPS and FIT_STALLS are undefined until the first snapshot
 after power-up.
 

@@ -341,6 +341,16 @@ A baseline with no accepted weight therefore gives a record of weight 0 whose
 sine is its start estimate over 3. The seed-valid flag is set by the first
 record of baseline 0 with nonzero weight, and a ``clk_dsp`` reset clears it.
 
+Step 0 takes the candidate nearest ``est_in``, and its candidates lie ``r``
+turns apart (``r`` its ratio), so it picks the right one only while
+``est_in`` lies within ``r/2`` turns of the true scaled phase, ``r/3`` in
+sine. From a cold start (seed-valid clear, ``est_in`` = 0) the fit therefore
+finds only angles whose sine is below about ``r/3`` in magnitude (0.67 at the
+largest ratio), and between range samples the sine of baseline 0 may move by
+less than about ``r/3``; beyond that every later record stays on a wrong
+candidate. The seed carries across range samples without echo and across
+pings until a ``clk_dsp`` reset, which also invalidates the table.
+
 Angle store (aoa_angle_store)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -361,6 +371,8 @@ macro, because their gap follows the stave link. The seed read therefore has
 priority, a write that meets it waits in a one-record buffer and goes out in
 the next cycle, and readout takes any cycle left free. The store has room for
 a baseline while fewer than 494 records are written, in flight or unread.
+A record counts as read once it has left the store for the angle port's
+registers, so with ``angle_ready`` held low 495 baselines issue.
 
 Band table, commits and counters
 --------------------------------
