@@ -42,7 +42,7 @@ early: place
 check-floorplan: place
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
-ci: model formal mutants place early check-floorplan eco-model eco-mutants eco-released-bench kit-lock kit-faults
+ci: model formal mutants place early check-floorplan eco-model eco-mutants eco-released-bench eco-early kit-lock kit-early kit-faults
 
 # everything to GDS, then the whole sign-off run and the project's own checks,
 # for release 1.2, then the stave-enable ECO on its layout (release 1.3), then

@@ -27,7 +27,7 @@ define kit_run
 	exit $$status
 endef
 
-.PHONY: kit-faults kit-lock kit-eco kit-start kit-eco-views kit-eco-handoff kit-eco-reports kit-eco-checks kit-before FORCE
+.PHONY: kit-faults kit-lock kit-early kit-eco kit-start kit-eco-views kit-eco-handoff kit-eco-reports kit-eco-checks kit-before FORCE
 
 kit-start:
 	@test -f $(KIT_START)/final.odb -a -f $(KIT_START)/scan_chains.tsv || \
@@ -111,6 +111,11 @@ kit-eco-checks:
 	STDCELL_LIB_DIR=$(KIT_LIB_DIR) $(MAKE) kit-eco-reports || status=1; \
 	$(MAKE) kit-faults || status=1; \
 	exit $$status
+
+# the early sign-off checks of release 1.4's configuration, its corners in the
+# kit's Liberty, on the patched RTL's synthesized netlist (in CI)
+kit-early: eco-synth
+	$(SIGNOFF) run $(KIT_CONFIG) --early $(ECO_FLOW)/synth.v --out build/signoff/early_kit_liberty -j $(THREADS)
 
 # the release 1.4 configuration's lock check, in CI. In a clone the lock is
 # not applicable, and a run that judges nothing fails, so the design check

@@ -31,7 +31,7 @@ define eco_run
 	exit $$status
 endef
 
-.PHONY: eco-src eco-model eco-synth eco eco-accept-report eco-views eco-handoff eco-bench eco-mutants eco-released-bench eco-start FORCE
+.PHONY: eco-src eco-model eco-synth eco-early eco eco-accept-report eco-views eco-handoff eco-bench eco-mutants eco-released-bench eco-start FORCE
 
 # patched copy of the sources
 eco-src: $(ECO_SRC)/design.json
@@ -55,6 +55,11 @@ eco-model: eco-src
 eco-synth: eco-src
 	$(MAKE) -C flow synth FLOW_BUILD=$(ECO_FLOW) \
 	  RTL_FILES="$(addprefix $(CURDIR)/$(ECO_SRC)/rtl/,aoa_pkg.sv aoa_coefficients_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard $(CURDIR)/$(ECO_SRC)/rtl/*.sv)))"
+
+# the early sign-off checks of release 1.3's configuration on the patched
+# RTL's synthesized netlist (in CI, which can't build the ECO's start layout)
+eco-early: eco-synth
+	$(SIGNOFF) run signoff/aoa_stave_enable.toml --early $(ECO_FLOW)/synth.v --out build/signoff/early_stave_enable -j $(THREADS)
 
 # the added logic in kit cells
 $(ECO_FLOW)/logic.hash: FORCE

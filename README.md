@@ -358,6 +358,8 @@ Open points and known weaknesses of release 1.3, besides those of release
   recipe was run command by command in the same clone
   (`runs/eco-stave-enable.rst`).
 * The ECO's own flow runs only in `make signoff`; CI can't build its start.
+  CI judges the ECO configurations' constraints early on the synthesized
+  netlist only, without taps or stitched chains.
 
 Closed in release 1.2: the power and clock-network targets; the clk_dsp
 skew (0.440 ns in release 1.0, 0.177 ns now) and the angle-store SRAM
@@ -462,10 +464,13 @@ checks with mutants, the flow through placement, `signoff run --early` on the
 placed database and the floorplan check, and for the stave-enable ECO the
 patched model's self-checks, `signoff` on the ECO configuration's lock,
 design, bench, coverage and mutants on the patched copy, and the released
-bench on the patched RTL, and for the kit-Liberty ECO `make kit-lock` and
-`make kit-faults`. CI can't build the ECO's start database (release
-1.2's final layout takes about 90 minutes), so the ECO's own flow runs only
-in `make signoff`. `make signoff` builds everything
+bench on the patched RTL, `signoff run --early` of the release 1.3 and
+release 1.4 configurations on the patched RTL's synthesized netlist
+(`make eco-early`, `make kit-early`: lock, sdc, constrained and exceptions
+in every mode and corner, no taps), and for the kit-Liberty ECO
+`make kit-lock` and `make kit-faults`. CI can't build the ECO's start
+database (release 1.2's final layout takes about 90 minutes), so the ECO's
+own flow runs only in `make signoff`. `make signoff` builds everything
 from a clean checkout to GDS (synthesis, floorplan, power grid, placement,
 scan stitching, clock trees, routing, the ECO stage, GDS), runs the whole
 sign-off and then the project's own checks on the final layout: scan shift
