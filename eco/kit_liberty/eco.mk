@@ -58,7 +58,7 @@ $(KIT_FLOW)/final.gds: $(KIT_FLOW)/gds.hash
 $(KIT_FLOW)/scan_chains.tsv: $(KIT_FLOW)/final.odb
 	cp $(KIT_START)/scan_chains.tsv $@
 
-$(KIT_FLOW)/reports/eco.png: $(KIT_FLOW)/final.gds $(KIT_DIR)/image.tcl $(KIT_DIR)/image.py
+$(KIT_FLOW)/reports/eco.png: $(KIT_FLOW)/final.gds $(KIT_DIR)/image.tcl $(ECO_DIR)/image.py
 	$(call kit_run,image,tclsh $(KIT_DIR)/image.tcl)
 
 kit-eco: $(KIT_FLOW)/final.gds $(KIT_FLOW)/scan_chains.tsv $(KIT_FLOW)/reports/eco.png
