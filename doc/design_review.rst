@@ -296,5 +296,9 @@ ns, SRAM leads 0.918 to 1.089 ns), fast-corner hold is +0.081 ns, and the
 fit loop went from -0.054 ns before to +0.125 ns after (L-3). Power was
 80.04 mW in the before run, over the goal, and 79.72 mW with the goals
 passing in the final sign-off (L-4). The before run is run k00-s in the run
-record only, outside ``make signoff`` (L-5); ``make signoff`` exiting 0 on
-a pass is not yet shown: r14-a did not reach its end.
+record only, outside ``make signoff`` (L-5). In the clean-clone run
+r15-a the ECO built by ``make kit-eco`` equals k01-f's layout and passed
+sign-off with the views rebuilt, but ``make signoff`` stopped at the
+picture's rule, whose prerequisite named a file that does not exist
+(fixed in commit 33cf937), and its rest ran command by command; ``make
+signoff`` exiting 0 on a pass is not yet shown.

@@ -322,29 +322,75 @@ The picture marks every cell that the ECO added, resized or moved
 
 .. image:: eco-kit-liberty.png
 
+Clean-clone run r14-a
+---------------------
+
+A clone of commit ba80725 (before release 1.4's hand-off views were
+committed, so its last sign-off could not have passed ``rebuilt``), ``make
+signoff SIGNOFF_FLAGS=--record``, stopped by its process ids in release
+1.4's routing stage. Release 1.2's flow took 96 minutes and its final
+database equals r13-a's (and so r12-b's); its sign-off gave SIGNOFF PASS
+for ``aoa`` (29 checks; setup +0.111 ns, hold +0.071 ns, 78.70 mW, 11.15
+mW) with the own checks passing. Release 1.3's ECO took 30 minutes and its
+final database and synthesis equal run e01-g's; its sign-off gave SIGNOFF
+PASS for ``aoa_stave_enable`` (30 checks; its released bench and own
+checks had not ended when the run was stopped). ``make kit-eco``'s
+placement stage wrote a database equal to k01-f's (4 minutes), and its
+routing stage's first routing (``route.odb``) one equal to k01-f's.
+
+Clean-clone run r15-a
+---------------------
+
+A clone of commit f9726f2 with ``build/`` empty, ``make signoff
+SIGNOFF_FLAGS=--record`` at 4 threads (``SIGNOFF_JOBS`` 8 for the last
+sign-off):
+
+* Release 1.2 (r15-a/e, /s): flow 118 minutes (synthesis 58 s, placement
+  192 s, clock tree 154 s, routing 2,535 s, the flow's ECO stage 4,123 s),
+  final database equal to r13-a's and r14-a's (MD5 b794e682...). Sign-off:
+  SIGNOFF PASS for ``aoa``, 29 checks (setup +0.111 ns, hold +0.071 ns,
+  78.70 mW); scan shift, reset simulation, TopMetal2 and ``make
+  measure-layout`` PASS.
+* Release 1.3 (r15-a/x, /xs): ECO 38 minutes (routing 2,115 s), final
+  database equal to e01-g's (MD5 46a8c52e...). SIGNOFF PASS for
+  ``aoa_stave_enable``, 30 checks (setup +0.111 ns, hold +0.071 ns, 78.78
+  mW); released bench (design, bench, gatesim 22 of 22) and own checks PASS.
+* Release 1.4 (r15-a/k): placement stage 351 s and routing stage 5,268 s;
+  ``place.odb`` and ``route.odb`` equal to k01-f's. Then make stopped: the
+  picture's rule named ``eco/kit_liberty/image.py`` as a prerequisite, and
+  that file does not exist (``image.tcl`` runs the stave-enable ECO's
+  ``image.py``). ``kit-eco-views`` did not run, release 1.4's sign-off
+  started without views (``rebuilt``: no ``aoa_top.lef``), and the run was
+  stopped by its process group 4 hours 11 minutes after its start. ``make
+  signoff`` would have exited non-zero.
+* Commit 33cf937 names the right prerequisite. In the same clone at that
+  commit: ``make kit-eco kit-eco-views`` (picture 7 s, views 13 minutes),
+  then ``make signoff-release-1.4 SIGNOFF_FLAGS=--record
+  SIGNOFF_LEVEL_JOBS=8`` (r15-a/ks, 33 minutes): SIGNOFF PASS for
+  ``aoa_kit_liberty``, 30 checks (rebuilt 11 of 11 against the committed
+  ``handoff_kit_liberty/``, lock not applicable in a clone, the record
+  written and equal to the committed one; setup +0.041 ns, hold +0.081 ns,
+  79.72 mW), the released bench PASS (gatesim 22 of 22) and ``make
+  kit-eco-checks`` PASS (scan shift through all eight chains, reset
+  simulation, TopMetal2, ``make measure-layout`` with clk_dsp skew 0.226
+  ns and SRAM leads 0.918 to 1.089 ns, fit loop +0.125 ns with 72 of 72
+  plain checks, accept register +1.618 / +4.222 ns, ``make kit-faults``).
+  45,668 cells, 811,904 um2; the picture is bit-identical to
+  ``runs/eco-kit-liberty.png``.
+* ``signoff run signoff/aoa_kit_liberty.toml --release`` on that build from
+  the project's folder at commit 33cf937 (r15-a/r, -j 8): SIGNOFF PASS,
+  32 checks, lock, rebuilt 11 of 11 and record 22 of 22 included (11
+  minutes).
+
+``runs/r15-a-signoff.txt`` holds the stage times, every sign-off verdict
+line and the own checks' result lines of these runs, copied from their logs.
+
 Open points
 -----------
 
-* ``make signoff`` from a clean checkout, which would build and sign off
-  releases 1.2, 1.3 and 1.4 in one run, has not been run to its end. Run
-  r14-a, a clean clone at commit ba80725 (before release 1.4's hand-off
-  views were committed, so its last sign-off could not have passed
-  ``rebuilt``), ran ``make signoff SIGNOFF_FLAGS=--record`` for the
-  evidence on releases 1.2 and 1.3 and was stopped by its process ids in
-  release 1.4's routing stage. Release 1.2's flow took 96 minutes and its
-  final database equals r13-a's (and so r12-b's); its sign-off gave
-  SIGNOFF PASS for ``aoa`` (29 checks; setup +0.111 ns, hold +0.071 ns,
-  78.70 mW, 11.15 mW) with the own checks passing. Release 1.3's ECO took
-  30 minutes and its final database and synthesis equal run e01-g's;
-  its sign-off gave SIGNOFF PASS for ``aoa_stave_enable`` (30 checks,
-  setup +0.111 ns, hold +0.071 ns, 78.78 mW; its released bench and own
-  checks had not ended when the run was stopped). ``make kit-eco``'s
-  placement stage wrote a database equal to k01-f's (4 minutes), and its
-  routing stage's first routing (``route.odb``) one equal to k01-f's. So
-  the settings' override leaves releases 1.2 and 1.3 unchanged, and the
-  placement stage repeats exactly through make. ``signoff run
-  --release`` of release 1.4 has run on run k01-f's build only (k01-f/r).
-  Release 1.3 stays the signed-off design.
+* ``make signoff`` has not run uninterrupted to an exit of 0 from a clean
+  checkout: r15-a stopped at the picture's rule and its rest ran command
+  by command (above). The whole run takes about five hours at 4 threads.
 * Two setup endpoints end under the flow's 0.05 ns margin (+0.041 and
   +0.045 ns on the ``rho_odd[5]`` tree), with positive slack.
 * 13 resized cells moved, two flops by 63 and 68 um

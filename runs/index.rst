@@ -87,6 +87,13 @@ r14-a/s    8      sign-off    +0.111       0          +0.071     0         0    
 r14-a/x    8      ECO         +0.111       0          +0.071     0         0          45,385    812,539     `eco-kit-liberty`_
 r14-a/xs   8      sign-off    +0.111       0          +0.071     0         0          45,385    812,539     `eco-kit-liberty`_
 r14-a/k    8      placement   +0.037       0          +0.080     \-        \-         \-        \-          `eco-kit-liberty`_
+r15-a/e    8      ECO         +0.111       0          +0.071     0         0          45,175    806,267     `eco-kit-liberty`_
+r15-a/s    8      sign-off    +0.111       0          +0.071     0         0          45,175    806,267     `eco-kit-liberty`_
+r15-a/x    8      ECO         +0.111       0          +0.071     0         0          45,385    812,539     `eco-kit-liberty`_
+r15-a/xs   8      sign-off    +0.111       0          +0.071     0         0          45,385    812,539     `eco-kit-liberty`_
+r15-a/k    8      ECO         +0.041       0          +0.081     \-        0          45,668    811,904     `eco-kit-liberty`_
+r15-a/ks   8      sign-off    +0.041       0          +0.081     \-        0          45,668    811,904     `eco-kit-liberty`_
+r15-a/r    8      release     +0.041       0          +0.081     \-        0          45,668    811,904     `eco-kit-liberty`_
 =========  =====  ==========  ===========  =========  =========  ========  =========  ========  ==========  ======================================
 
 The flow's timing of run r08-d against sign-off's, endpoint by endpoint, is
@@ -117,7 +124,7 @@ Liberty of revision 0.1.4. k00-s is sign-off of release 1.3's layout under
 and the power goal). k01-a to k01-f are placement-stage trials; k01-a/r
 routed k01-a's placement in a development copy of the routing stage, which
 stopped in its third round; k01-c to k01-e stopped in the placement stage
-(`eco-kit-liberty`_). k01-f's rows are its routed stage, its sign-off and the release run on its build. Run r14-a, a clean clone at commit ba80725, rebuilt release 1.2 (rows r14-a/e and /s, bit-identical to r13-a) and release 1.3 (r14-a/x and its sign-off /xs, bit-identical to e01-g), and release 1.4's placement stage (r14-a/k, bit-identical to k01-f), and was stopped in release 1.4's routing stage.
+(`eco-kit-liberty`_). k01-f's rows are its routed stage, its sign-off and the release run on its build. Run r14-a, a clean clone at commit ba80725, rebuilt release 1.2 (rows r14-a/e and /s, bit-identical to r13-a) and release 1.3 (r14-a/x and its sign-off /xs, bit-identical to e01-g), and release 1.4's placement stage (r14-a/k, bit-identical to k01-f), and was stopped in release 1.4's routing stage. Run r15-a, a clean clone at commit f9726f2, rebuilt release 1.2 (r15-a/e, /s) and release 1.3 (r15-a/x, /xs) bit for bit and release 1.4 (r15-a/k) equal to k01-f; make stopped at the ECO's picture rule, and after its fix (commit 33cf937) the rest ran in the same clone: release 1.4's views and sign-off (r15-a/ks) and the release run on that build (r15-a/r).
 
 .. _eco-kit-liberty: eco-kit-liberty.rst
 

@@ -16,11 +16,17 @@ The specification is in `doc/` (`specification.rst`, `interface.rst`,
 
 ## Release 1.4 (kit Liberty)
 
-Release 1.4 is not released yet: its layout is signed off (run k01-f,
-**SIGNOFF PASS** for level `aoa_kit_liberty`), but the one uninterrupted
-`make signoff` from a clean checkout that builds and signs off releases
-1.2, 1.3 and 1.4, and the release run on its build, have not been run
-(open points below). Release 1.3 stays the signed-off design until then.
+Release 1.4 is signed off on a clean-checkout build: in run r15-a, a
+clean clone with `build/` empty, `make signoff SIGNOFF_FLAGS=--record`
+rebuilt release 1.2 and release 1.3 bit for bit and release 1.4 equal to
+run k01-f, with **SIGNOFF PASS** for `aoa`, `aoa_stave_enable` and
+`aoa_kit_liberty` and the own checks passing on all three layouts, and
+`signoff run signoff/aoa_kit_liberty.toml --release` on that build gave
+**SIGNOFF PASS** (details below). `make signoff` did not run uninterrupted:
+`make kit-eco` stopped on a prerequisite that names no file, fixed in
+commit 33cf937, and the rest of the recipe ran command by command in the
+same clone (open points below). The design and views of release 1.4 are
+those of commit 33cf937.
 
 Release 1.4 signs release 1.3 off under the kit's own standard-cell Liberty,
 revision 0.1.4, in place of the flow platform's revision 0.1.3 that
@@ -75,7 +81,35 @@ nothing on TopMetal2, `make measure-layout`, the four-state reset
 simulation on sign-off's final netlist and `make kit-faults`
 (`runs/eco-kit-liberty.rst`).
 
-Figures of release 1.4 (run k01-f) against its targets, at the slow corner
+Run r15-a, a clean clone of commit f9726f2 with `build/` empty, ran `make
+signoff SIGNOFF_FLAGS=--record` at 4 threads: release 1.2's flow (118
+minutes) wrote a final database equal to runs r13-a and r14-a, with
+SIGNOFF PASS for `aoa` (29 checks) and the own checks passing; release
+1.3's ECO (38 minutes) one equal to run e01-g, with SIGNOFF PASS for
+`aoa_stave_enable` (30 checks), its released bench and the own checks
+passing; `make kit-eco`'s placement (6 minutes) and routing stage (88
+minutes) and GDS ran, and then make stopped: the picture's rule named
+`eco/kit_liberty/image.py` as a prerequisite, a file that does not
+exist (the script runs the stave-enable ECO's `image.py`). So
+`kit-eco-views` did not run, release 1.4's sign-off started without views
+(`rebuilt`: no `aoa_top.lef`), and the run was stopped by its process
+group 4 hours 11 minutes after its start; `make signoff` would have exited
+non-zero. Commit 33cf937 names the right file. In the same clone at that
+commit, `make kit-eco kit-eco-views` drew the picture and built the views
+(13 minutes), and `make signoff-release-1.4 SIGNOFF_FLAGS=--record
+SIGNOFF_LEVEL_JOBS=8` (33 minutes) gave **SIGNOFF PASS** for
+`aoa_kit_liberty` (30 checks; rebuilt 11 of 11 against the committed
+`handoff_kit_liberty/`; lock not applicable in a clone; the record written
+and equal to the committed one), the released bench passing (design,
+bench, gatesim 22 of 22) and `make kit-eco-checks` passing (scan shift,
+reset simulation, TopMetal2, `make measure-layout`, the fit-loop and accept
+reports, `make kit-faults`). Every figure equals run k01-f's, and the
+picture is bit-identical to `runs/eco-kit-liberty.png`. `signoff run
+signoff/aoa_kit_liberty.toml --release` on that build, from the project's
+folder at commit 33cf937 (run r15-a/r), gave **SIGNOFF PASS** with 32
+checks (lock, rebuilt 11 of 11 and record 22 of 22 included).
+
+Figures of release 1.4 (run k01-f, repeated by run r15-a) against its targets, at the slow corner
 of revision 0.1.4 with 5% OCV unless named:
 
 | Target | Specification | Measured | State |
@@ -94,13 +128,14 @@ of revision 0.1.4 with 5% OCV unless named:
 | Bench, gate simulation, coverage, mutants | as release 1.3 | pass | met |
 | DRC, LVS, antennas, IR drop | clean, 3% | pass, 0.11% | met |
 | `--release` on the development build of run k01-f | pass | SIGNOFF PASS, 32 checks | met |
-| One uninterrupted `make signoff` of releases 1.2, 1.3 and 1.4 from a clean checkout; `--release` on its build | pass | not run to its end (run r14-a, see the open points) | open |
+| Releases 1.2, 1.3 and 1.4 built and signed off from a clean checkout; `--release` on that build | pass | run r15-a: SIGNOFF PASS 29, 30 and 30 checks, own checks pass, layouts equal to r13-a, e01-g and k01-f; `--release` SIGNOFF PASS, 32 checks (r15-a/r) | met |
+| One uninterrupted `make signoff` exiting 0 | pass | r15-a stopped at `make kit-eco`'s picture rule (fixed in 33cf937); the rest ran command by command | open |
 
-The verdicts: release 1.2 (`aoa`, runs r12-b and r13-a) and release 1.3
-(`aoa_stave_enable`, runs e01-g and r13-a) stay signed off; release 1.4
-(`aoa_kit_liberty`) has SIGNOFF PASS on run k01-f, its release run there
-included, with the clean-checkout run and the release run on its build
-open. The hand-off views of release 1.4 are in `handoff_kit_liberty/`,
+The verdicts: release 1.2 (`aoa`, runs r12-b, r13-a and r15-a) and
+release 1.3 (`aoa_stave_enable`, runs e01-g, r13-a and r15-a) stay signed
+off; release 1.4 (`aoa_kit_liberty`) is signed off, with SIGNOFF PASS on
+run k01-f and on the clean-checkout build of run r15-a, the release run on
+each included. The hand-off views of release 1.4 are in `handoff_kit_liberty/`,
 timed and modelled with the kit's revision 0.1.4; `doc/integration.rst`
 (Release 1.4) says what changes for the top.
 
@@ -289,36 +324,24 @@ could recover, and the flip-flops' own 42.9 mW are now 54.5% of the total.
 
 ## Closed and open
 
-Closed in release 1.4's layout (run k01-f): sign-off under the kit's own
-standard-cell Liberty, revision 0.1.4, with every locked limit and the
-power goals met by a timing ECO on release 1.3's layout.
+Closed in release 1.4 (runs k01-f and r15-a): sign-off under the kit's
+own standard-cell Liberty, revision 0.1.4, with every locked limit and the
+power goals met by a timing ECO on release 1.3's layout, built by `make
+kit-eco` from a clean checkout and signed off there, the release run
+included.
 
 Open points and known weaknesses of release 1.4:
 
-* The one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a clean
-  checkout, which builds and signs off releases 1.2, 1.3 and 1.4 with the
-  own checks on all three layouts, has not been run to its end, and
-  `signoff run signoff/aoa_kit_liberty.toml --release` has run only on the
-  development build of run k01-f (SIGNOFF PASS).
-  Run r14-a (a clean clone at commit ba80725, which lacks release 1.4's
-  committed views, so its last sign-off could not pass `rebuilt`) ran
-  `make signoff SIGNOFF_FLAGS=--record` for the evidence on releases 1.2
-  and 1.3 and was stopped by the project's own process ids before this
-  commit, in release 1.4's routing stage: it rebuilt release 1.2
-  bit for bit (final database equal to r13-a's and so to r12-b's, 96
-  minutes) with SIGNOFF PASS for `aoa` (29 checks, figures unchanged) and
-  the own checks passing, rebuilt release 1.3 bit for bit (equal to
-  e01-g's) with SIGNOFF PASS for `aoa_stave_enable` (30 checks, figures
-  unchanged; its released bench and own checks had not ended), and `make
-  kit-eco`'s placement stage and first routing wrote databases equal to run
-  k01-f's. The whole run takes about four hours:
-  release 1.2's flow 96 minutes, release 1.3's ECO 30, release 1.4's ECO
-  about 75 (its routing stage 67), views and the last sign-off about 40.
-  So release 1.3 stays the signed-off design, and
-  its open point on run r13-a stays open too.
-* Release 1.4's layout was built by running the ECO's stage scripts with
-  `make kit-eco`'s environment on run e01-g's build, not by `make kit-eco`
-  itself; the sign-off, views and own checks ran on that build.
+* `make signoff` has not run uninterrupted to an exit of 0 from a clean
+  checkout. Run r15-a stopped at `make kit-eco`'s picture rule, whose
+  prerequisite named a file that does not exist (fixed in commit 33cf937),
+  and was stopped by its process group; the rest of the recipe
+  (`make kit-eco kit-eco-views`, `make signoff-release-1.4`) ran command by
+  command in the same clone and passed. CI does not build the ECOs, so it
+  could not find that rule. The whole run takes about five hours on this
+  machine at 4 threads: release 1.2's flow 118 minutes, release 1.3's ECO
+  38, release 1.4's ECO 95, its views 13 and its sign-off and checks 33.
+  Release 1.3's open point on run r13-a stays open for the same reason.
 * The power recovery sized down 1,221 cells, mostly buffers, so 3,967 nets
   were routed again, and the routed wires then broke setup on two fanout
   trees (-0.132 ns) until the rounds repaired them. Two endpoints end under
